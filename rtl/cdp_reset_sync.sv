@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module cdp_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // assert asynchronously, release on the second edge
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Test mode hands the reset straight to the flip-flops, so that scan controls it.
+  assign rst_n = test_mode ? arst_n : stage2_q;
+
+endmodule
