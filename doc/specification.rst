@@ -1,0 +1,339 @@
+Sardoal-CDP specification
+=========================
+
+Sardoal-CDP is the coincidence processor of a 16-channel time-of-flight PET readout chip in IHP SG13G2. A SiGe sampler
+outside the block slices each discriminator output at 2.176 GS/s and hands over one 16-bit word per lane on its
+136 MHz word clock, so one word holds 16 samples of 459.6 ps. The block finds the first rising edge in each lane word,
+aligns the lanes, tests all 120 lane pairs for coincidence, validates the pairs, drives a trigger vector, and streams
+single records and coincidence records out through SRAM buffers. A register file on an APB port configures it and
+holds per-lane counters and a skew histogram.
+
+The ports, registers, record formats and every rule you need to verify the block are in the Sardoal-CDP interface
+document. This specification describes how the block meets them: the pipeline, the memories, the clocks and resets,
+the floorplan, and how the main sizes and margins were derived. The whole design is one flat level, ``sardoal_cdp``,
+with ``LANES`` = 16.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``cdp_lane``
+     - 16
+     - Pin register, fine trim over the last two words, first rising edge and extra-edge count, coarse delay of 0 to 7
+       words, masking by the lane enable
+   * - ``cdp_matrix``
+     - 1
+     - For each of the 120 pairs, the three hits (current, current), (current, previous) and (previous, current)
+       against the window, masked by the field of view
+   * - ``cdp_validate``
+     - 1
+     - Look-ahead over the hits of four words, partner counts, classes, trigger, single events and pair frames
+   * - ``cdp_single_buf``
+     - 8
+     - One lane pair's records in time order in a two-port SRAM, written on both ports in bursts, with a prefetch
+       toward the merger
+   * - ``cdp_merge``
+     - 1
+     - Oldest-first merge of the buffer heads onto the single record port
+   * - ``cdp_pair_queue``
+     - 1
+     - Queue of pair frames, one coincidence record a cycle out
+   * - ``cdp_pair_buf``
+     - 1
+     - Two single-port SRAM banks in ping-pong, output register, coincidence record port
+   * - ``cdp_hist``
+     - 1
+     - Skew histogram, read-modify-write over two single-port banks
+   * - ``cdp_regs``
+     - 1
+     - Register file, per-lane counters, core side of the APB crossing
+   * - ``cdp_apb``
+     - 1
+     - APB slave in the ``pclk`` domain
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``cdp_sram_2p256x32``, ``cdp_sram_1p256x64``,
+``cdp_sram_1p256x16``, ``cdp_clock_gate``, ``cdp_sync`` and ``cdp_reset_sync``.
+
+Pipeline
+--------
+
+A word captured by the pin register at edge 0 gives its trigger at edge 6, plus the lane's coarse delay ``d``. The
+table gives the edges for ``d`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Stage
+     - Registered
+   * - 0
+     - Input
+     - The lane word, in a flip-flop beside its pin
+   * - 1
+     - Event
+     - Fine trim over the current and previous words, the first rising transition as valid and a 4-bit fine time, and
+       the number of further transitions in the word
+   * - 1 + d
+     - Coarse delay
+     - The event state delayed by 0 to 7 words, so that all lanes share one aligned word count
+   * - 2
+     - Compare and mask
+     - The three hits of each pair, ANDed with the field-of-view mask. This stage also carries the wire from the lane
+       bands to the matrix
+   * - 3, 4
+     - Look-ahead
+     - The hits of words ``a + 1`` and ``a + 2``, so that each event of word ``a`` and each of its partners has seen every
+       partner within its window
+   * - 5
+     - Decision
+     - For each event of word ``a``, its partners over the hits of words ``a - 1`` to ``a + 2``, its class, its trigger
+       bit, the single events and the pair frame
+   * - 6
+     - Trigger out
+     - ``trig_vec``, in flip-flops beside the east edge
+
+Because the window is below 16 samples, every partner of an event lies in its own word or a neighbouring one. A pair
+is multiple when either event has another partner, and the partner of an event in word ``a`` can itself have a partner
+in word ``a + 2``, so the decision waits for that word. There is no separate transport stage between compare and
+decision: with one, a chain of three events over three words would be accepted one cycle before its second pair was
+seen.
+
+Single records
+--------------
+
+The decision stage hands every event of word ``a`` to the buffer of its lane pair. A buffer writes its records through
+port A, and writes a second record of the same word through port B in a cycle when the merger's prefetch needs no
+read. Two records of one word are written in fine-time order. The buffer's head record moves into a prefetch register
+near the merger. The merger compares the heads by age against the current aligned word, then by fine time, and takes
+the oldest. It only takes a head when no buffer holds a record that is still on its way to its head and could be
+older. The select-and-pop loop closes in one cycle, so a single busy buffer drains at one record a cycle.
+
+Records are compared by age rather than by coarse time, so the order stays exact across the wrap of the 21-bit coarse
+field, as long as no record is held for a full wrap of 2\ :sup:`21` words (15.4 ms). ``STATUS.AGE`` warns at half
+that age.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The single port carries exactly one record a cycle. A random arrival process with a mean of one event a cycle is a
+driftless random walk against that port, and would overflow any finite buffer. The sustained rate is therefore stated
+as an envelope: at most ``n + B`` events in any ``n`` consecutive words.
+
+``B`` follows from the worst case for one buffer. While one lane pair fires in every word, its buffer gains two records
+a word and port B writes instead of reading, so the merger may take nothing from it. An excess of ``B`` events over
+the envelope can thus put up to ``2B`` records into one buffer before it starts to drain. With 256 SRAM entries, and a
+few records in staging, in flight and in the prefetch registers, ``B`` = 120 leaves 16 entries of margin. All 16 lanes
+firing for 8 words (128 events) lies exactly on this envelope.
+
+Coincidence records
+-------------------
+
+The decision for word ``a`` forms one frame: every pair to be recorded whose earlier event lies in word ``a``. The frame
+is kept as three 120-bit pair masks plus the fine times of words ``a`` and ``a + 1``, about 560 bits, rather than as
+expanded records. The frame queue holds the frame being sent and waiting frames. It sends one pair a cycle into the
+coincidence buffer and drops a new frame whole when it is full, so frames on the port are always complete. A full
+16-fold multiple gives 120 pairs in one frame and fits.
+
+The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. Writes and reads alternate
+between banks, and a one-entry write register holds a write that meets a read on the same bank. The buffer therefore
+accepts and delivers one record a cycle.
+
+Skew histogram
+--------------
+
+The histogram takes the accepted pairs that involve the reference lane from the stream between the frame queue and
+the coincidence buffer. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 15, 8 lanes of 32 bins of 16 bits in each
+256x16 macro, which is why ``LANES`` stops at 16. Reads take even cycles and writes odd cycles, so one pair is binned in
+any two cycles, and a bypass covers a bin that is still being written. APB reads and writes of the bins use the free
+slots. This is the only memory that you can test through the APB.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Count
+     - Macro
+     - Use
+   * - 8
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Single records, one buffer per lane pair
+   * - 2
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Coincidence records, ping-pong banks
+   * - 2
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - Skew histogram
+
+The single buffers are two-port because one lane pair can carry the whole sustained rate, one write and one read a
+cycle. BIST inputs are tied inactive and the ``*_DLY`` pins are tied to 1, as the macros' datasheet requires. Read data
+leaves a macro 5.0 to 5.4 ns after its clock at the slow corner, so it goes straight into a flip-flop near the macro
+pins with no logic between.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.35 ns
+     - Everything except the APB slave
+   * - ``pclk``
+     - 20 ns
+     - ``cdp_apb`` and the synchronizers into it. Asynchronous to ``clk``
+
+Configuration and counters live in the ``clk`` domain. ``cdp_apb`` holds the address and write data in ``pclk``
+flip-flops and raises a request level, which ``cdp_sync`` brings into ``clk``. The core answers with an acknowledge
+level, in a four-phase handshake that either reset returns to idle. A core-in-reset level, set asynchronously by
+``rst_n`` and released through a synchronizer in ``pclk``, lets ``cdp_apb`` end any access at once with ``pslverr``
+while the core is in reset. After its own reset the core acts on a request only once it has seen the request low, so a
+request left high across a core reset is never replayed. The held words are not reset by ``presetn`` and change only
+in a new setup phase. Only the request, acknowledge and core-in-reset levels cross through synchronizers. The held
+words cross as qualified data under a maximum delay of one core period.
+
+Each domain has its own reset synchronizer. What each reset does alone is given in the interface document, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.35 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - Both 40 ns from the tester
+   * - ``capture``
+     - 0
+     - 1
+     - Both 40 ns from the tester
+
+Clock gates (``sg13g2_slgcp_1`` in ``cdp_clock_gate``) cut the clock of disabled lanes' data registers, the histogram
+and the configuration banks. Their test enable is ``scan_en`` or ``test_mode``, so every gate is open in both test
+modes. A disabled lane's event valid is masked outside the gated clock, and its delay line is cleared when the lane is
+enabled again.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget at the slow corner (1.08 V, 125 C)
+   * - Flip-flop to flip-flop
+     - 7.35 ns less 0.22 ns setup uncertainty, 5% derate and the scan flip-flop's setup and clock-to-output leaves about
+       6.3 ns of logic and wire
+   * - Sampler input to first flip-flop
+     - 7.35 ns less 3.3 ns of input delay and 0.22 ns leaves 3.8 ns, so the pin register sits at the pin
+   * - Last flip-flop to record and trigger outputs
+     - 7.35 ns less 3.7 ns and 0.22 ns leaves 3.4 ns, less the clock insertion delay
+   * - SRAM read data to flip-flop
+     - 7.35 ns less the macro's 5.4 ns, 0.22 ns, derate and setup leaves about 1.2 ns. The SRAM clock pins must not
+       arrive later than the register tree's mean
+   * - APB
+     - 20 ns less 8 ns and 0.22 ns leaves 11.8 ns
+   * - Held APB words into ``clk``
+     - At most one ``clk`` period, so they settle before the synchronized request is seen
+
+Hold is judged at the slow and fast corners with 40 ps of uncertainty. The pin registers and the SRAM inputs are the
+hold-critical paths and get their delay cells at the pins and macros, where the floorplan leaves room.
+
+Floorplan
+---------
+
+The bounding box is a square of side ``S``. The sampler takes its south-west quadrant, the notch, and the block is the
+remaining L. The notch carries a placement blockage, routing obstructions on every layer, and no rows or supply grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Region
+     - Contents
+   * - Notch east edge, south to north
+     - ``smp_word`` lanes 0 to 7, each lane's 16 pins together in bit order
+   * - Notch north edge, east to west
+     - Lanes 8 to 15
+   * - Inner corner (S/2, S/2)
+     - ``clk`` pin, with the matrix and decision logic just north-east of it
+   * - Band along each notch edge, about 150 um deep
+     - The lane front ends, each beside its pins
+   * - South-east arm, east side
+     - Four 2P buffer macros for lanes 0 to 7, stacked
+   * - North-west arm, west side
+     - Four 2P buffer macros for lanes 8 to 15, stacked
+   * - North-west arm, north-east corner
+     - The two 256x16 histogram macros, stacked
+   * - Bend, north-east corner
+     - The two 256x64 coincidence macros, stacked
+   * - North edge between those stacks
+     - APB, register file, ``pclk`` root, reset and test pins
+   * - East edge of the bend
+     - Merger, coincidence output, trigger flip-flops, record pins
+
+No macro sits in the bend near the inner corner, because the lane state from both arms crosses there on its way to
+the matrix, and an SRAM would leave only Metal5 above it. Macros keep 40 um halos and R0 or MX orientation, with the
+pin edge toward their logic. Signals route on Metal1 to Metal5.
+
+The outline follows from the area at 53% starting utilization over the L. The macros take 1.01 mm\ :sup:`2`
+(8 x 96,267, 2 x 93,181 and 2 x 28,127 um\ :sup:`2`). With the first estimate of 0.71 mm\ :sup:`2` of cells with scan,
+the L needs 3.25 mm\ :sup:`2`, which is three quarters of ``S``\ :sup:`2`, so ``S`` is about 2.08 mm. The outline is
+set from the first synthesis and locked at RTL freeze.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 straps and TopMetal1 straps form the grid. TopMetal2 belongs to the chip. The vertical TopMetal1
+straps collect the horizontal Metal1 rails through via stacks. Metal5 straps are kept sparse so that Metal5 stays mostly
+free for signals, and they cross every macro to reach its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. The block's
+supply pins are the TopMetal1 straps. The static drop limit of 3% of the supply applies to this level alone. At the
+typical corner's 1.2 V that is 36 mV on each rail, and the chip's share above the block comes on top of it.
+
+Clock tree and scan
+-------------------
+
+The ``clk`` tree starts at the inner corner, which is also the centre of the box. Leaves are clustered at 8 or fewer,
+because the library's fanout limit is 8. The SRAM clock pins may arrive early but not late against the register tree's
+mean. The ``pclk`` tree is local to the north edge.
+
+Every flip-flop is scanned except synchronizer stages. There are eight chains, each within one clock domain: chains 0
+to 6 hold the ``clk`` flip-flops and chain 7 the ``pclk`` flip-flops. Chains are stitched by location after global
+placement and end on no synchronizer's first stage. ``test_mode`` opens the clock gates and hands ``rst_n`` and
+``presetn`` straight to the flip-flops.
+
+Size
+----
+
+The cell count is taken at the first synthesis. If it lies away from 31,000 logic cells, ``LANES`` moves to the even
+value from 12 to 16 nearest that size. ``LANES`` stops at 16, because the two histogram banks hold exactly 16 lanes of
+32 bins. The limit on synthesized cells is 62,000.
+
+Provisions for the late change
+------------------------------
+
+A later timing revision adds hold buffers and upsizes drivers on the routed design. The placement keeps local density
+low enough that 1,500 cells find sites within 10 um, most of all at the pin registers and in front of the macros, and
+keeps hold buffers well under 8% of cell area.
