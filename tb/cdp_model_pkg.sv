@@ -1,0 +1,968 @@
+// Sardoal-CDP reference model and scoreboard
+
+package cdp_model_pkg;
+
+  localparam int LANES = 16;
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int BUFFERS = LANES / 2;
+  localparam int BINS = 32;
+  localparam longint COARSE_MOD = 64'd1 << 21;
+  localparam int RING = 32;
+
+  // error log shared by the bench, the sampler and the model
+  int unsigned error_count = 0;
+  string first_error = "";
+
+  function automatic void report_error(string text);
+    if (error_count == 0)
+      first_error = text;
+    error_count++;
+    $display("ERROR %0t %s", $time, text);
+  endfunction
+
+  function automatic int pair_index(int i, int j);
+    int lo;
+    int hi;
+    lo = (i < j) ? i : j;
+    hi = (i < j) ? j : i;
+    return LANES * lo - lo * (lo + 1) / 2 + (hi - lo - 1);
+  endfunction
+
+  // Sampler schedule
+
+  // Pulses per lane in absolute sample indices of the sampler, start inclusive, stop exclusive.
+  longint pulse_start[LANES][$];
+  longint pulse_stop[LANES][$];
+  longint sampler_last_word = -1;
+  real sampler_origin_ns = 0.0;
+  real sampler_sample_ns = 7.35 / 16.0;
+
+  function automatic void sampler_add(int lane, longint start, int width);
+    int pos;
+    if (start < 16 * (sampler_last_word + 1))
+      report_error($sformatf("sampler: pulse on lane %0d at sample %0d lies in a word already sent", lane, start));
+    pos = pulse_start[lane].size();
+    while (pos > 0 && pulse_start[lane][pos - 1] > start)
+      pos--;
+    pulse_start[lane].insert(pos, start);
+    pulse_stop[lane].insert(pos, start + width);
+  endfunction
+
+  // Convert a rise time and width in ns to the first and last samples that see the pulse high.
+  function automatic void sampler_add_ns(int lane, real rise_ns, real width_ns);
+    longint first;
+    longint stop;
+    real position;
+    position = (rise_ns - sampler_origin_ns) / sampler_sample_ns;
+    first = longint'($ceil(position));
+    stop = longint'($ceil((rise_ns + width_ns - sampler_origin_ns) / sampler_sample_ns));
+    if (stop > first)
+      sampler_add(lane, first, int'(stop - first));
+  endfunction
+
+  function automatic logic [15:0] sampler_word(int lane, longint word);
+    logic [15:0] bits;
+    longint first;
+    longint sample;
+    first = 16 * word;
+    bits = '0;
+    while (pulse_stop[lane].size() > 0 && pulse_stop[lane][0] <= first) begin
+      void'(pulse_start[lane].pop_front());
+      void'(pulse_stop[lane].pop_front());
+    end
+    for (int p = 0; p < pulse_start[lane].size() && pulse_start[lane][p] < first + 16; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        sample = first + k;
+        if (sample >= pulse_start[lane][p] && sample < pulse_stop[lane][p])
+          bits[k] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic void sampler_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pulse_start[lane].delete();
+      pulse_stop[lane].delete();
+    end
+  endfunction
+
+  // Records
+
+  typedef struct {
+    int     lane;
+    int     cls;
+    longint word;
+    int     fine;
+    bit     optional;
+    int     group;
+  } single_t;
+
+  typedef struct {
+    int     lane_a;
+    int     lane_b;
+    longint word_a;
+    int     fine_a;
+    longint word_b;
+    int     fine_b;
+    bit     mult;
+  } pair_t;
+
+  class frame_c;
+    longint word;
+    pair_t  pairs[$];
+  endclass
+
+  typedef struct {
+    longint frame;
+    bit     same_word;
+    int     lane;
+    int     bin;
+  } hist_offer_t;
+
+  function automatic longint single_time(single_t s);
+    return 16 * s.word + s.fine;
+  endfunction
+
+  function automatic string pair_text(pair_t p);
+    return $sformatf("(%0d@%0d.%0d, %0d@%0d.%0d%s)", p.lane_a, p.word_a, p.fine_a, p.lane_b, p.word_b, p.fine_b,
+                     p.mult ? " mult" : "");
+  endfunction
+
+  function automatic bit same_pair(pair_t p, pair_t q);
+    return p.lane_a == q.lane_a && p.lane_b == q.lane_b && p.fine_a == q.fine_a && p.fine_b == q.fine_b &&
+           (p.word_a % COARSE_MOD) == (q.word_a % COARSE_MOD) && (p.word_b % COARSE_MOD) == (q.word_b % COARSE_MOD);
+  endfunction
+
+  // Register offsets
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_LANE_EN = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_FOV0 = 12'h010;
+  localparam bit [11:0] REG_PAIR_DROPS = 12'h020;
+  localparam bit [11:0] REG_HIST_MISSED = 12'h024;
+  localparam bit [11:0] REG_WORD_COUNT = 12'h028;
+  localparam bit [11:0] REG_LANE_CFG = 12'h040;
+  localparam bit [11:0] REG_EVENTS = 12'h100;
+  localparam bit [11:0] REG_EXTRA = 12'h104;
+  localparam bit [11:0] REG_LOST = 12'h108;
+  localparam bit [11:0] REG_HIST = 12'h800;
+  localparam bit [31:0] ID_VALUE = 32'h5CDC_0110;
+
+  function automatic bit [11:0] hist_address(int lane, int bin);
+    return REG_HIST + 12'(4 * (32 * lane + bin));
+  endfunction
+
+  // Read outcome kinds
+  typedef enum int {READ_EXACT, READ_RANGE, READ_ANY, READ_WORD_COUNT} read_kind_t;
+
+  class cdp_model;
+
+    // configuration
+    bit             mode;
+    bit             hist_en;
+    int             window;
+    int             ref_lane;
+    bit [LANES-1:0] lane_en;
+    int             trim[LANES];
+    int             delay[LANES];
+    bit [PAIRS-1:0] fov;
+    bit [2:0]       status;
+
+    // counters, kept unmasked and compared modulo 2^16
+    int events[LANES];
+    int extra[LANES];
+    int lost[LANES];
+    int pair_drops;
+
+    // histogram, as a range of allowed values where the offer cycle of a pair is free
+    int          hist_lo[LANES][BINS];
+    int          hist_hi[LANES][BINS];
+    bit          hist_known[LANES][BINS];
+    int          missed_lo;
+    int          missed_hi;
+    hist_offer_t hist_pending[$];
+    int          hist_offered;
+
+    // lane front ends
+    bit [15:0] prev_raw[LANES];
+    bit        prev_last[LANES];
+    bit        optional_lane[LANES];
+    int        optional_group[LANES];
+
+    // aligned event store and trigger bits
+    longint         ring_tag[RING];
+    bit             ring_valid[RING][LANES];
+    int             ring_fine[RING][LANES];
+    bit             ring_opt[RING][LANES];
+    int             ring_group[RING][LANES];
+    longint         trig_tag[RING];
+    bit [LANES-1:0] trig_bits[RING];
+    longint         last_word;
+    longint         trig_word[LANES][$];
+    longint         trig_capture[LANES][$];
+
+    // expected streams
+    single_t exp_single[$];
+    frame_c  exp_frame[$];
+
+    // scoreboard state
+    bit     allow_single_drop;
+    bit     allow_frame_drop;
+    bit     buffer_pending_lost[BUFFERS];
+    bit     group_skipped[int];
+    frame_c open_frame;
+    int     open_number;
+    int     frame_count;
+    int     frames_dropped_pending;
+    bit     kept_word[longint];
+    int     singles_expected;
+    int     singles_delivered;
+    int     singles_dropped;
+    int     pairs_expected;
+    int     pairs_delivered;
+    int     pairs_dropped;
+    int     frames_expected;
+    int     frames_dropped;
+    int     trig_expected_count;
+
+    function new();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bin = 0; bin < BINS; bin++) begin
+          hist_known[lane][bin] = 1'b0;
+          hist_lo[lane][bin] = 0;
+          hist_hi[lane][bin] = 0;
+        end
+      end
+      missed_lo = 0;
+      missed_hi = 0;
+      hist_offered = 0;
+      allow_single_drop = 1'b0;
+      allow_frame_drop = 1'b0;
+      singles_expected = 0;
+      singles_delivered = 0;
+      singles_dropped = 0;
+      pairs_expected = 0;
+      pairs_delivered = 0;
+      pairs_dropped = 0;
+      frames_expected = 0;
+      frames_dropped = 0;
+      trig_expected_count = 0;
+      core_reset();
+    endfunction
+
+    // Reset of the core domain: everything but the histogram bins.
+    function void core_reset();
+      hist_resolve();
+      mode = 1'b0;
+      hist_en = 1'b0;
+      window = 4;
+      ref_lane = 0;
+      lane_en = '0;
+      fov = '1;
+      status = '0;
+      pair_drops = 0;
+      missed_lo = 0;
+      missed_hi = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        trim[lane] = 0;
+        delay[lane] = 0;
+        events[lane] = 0;
+        extra[lane] = 0;
+        lost[lane] = 0;
+        prev_raw[lane] = '0;
+        prev_last[lane] = 1'b0;
+        optional_lane[lane] = 1'b0;
+        optional_group[lane] = 0;
+        trig_word[lane].delete();
+        trig_capture[lane].delete();
+      end
+      for (int s = 0; s < RING; s++) begin
+        ring_tag[s] = -1000;
+        trig_tag[s] = -1000;
+        trig_bits[s] = '0;
+        for (int lane = 0; lane < LANES; lane++)
+          ring_valid[s][lane] = 1'b0;
+      end
+      last_word = -1;
+      exp_single.delete();
+      exp_frame.delete();
+      for (int b = 0; b < BUFFERS; b++)
+        buffer_pending_lost[b] = 1'b0;
+      open_frame = null;
+      open_number = 0;
+      frame_count = 0;
+      frames_dropped_pending = 0;
+    endfunction
+
+    // Aligned event store
+
+    function int slot(longint word);
+      return int'(((word % RING) + RING) % RING);
+    endfunction
+
+    function void claim(longint word);
+      int s;
+      s = slot(word);
+      if (ring_tag[s] != word) begin
+        ring_tag[s] = word;
+        for (int lane = 0; lane < LANES; lane++)
+          ring_valid[s][lane] = 1'b0;
+      end
+    endfunction
+
+    function bit has_event(longint word, int lane);
+      int s;
+      s = slot(word);
+      return ring_tag[s] == word && ring_valid[s][lane];
+    endfunction
+
+    function int fine_of(longint word, int lane);
+      return ring_fine[slot(word)][lane];
+    endfunction
+
+    function bit is_partner(longint x, int i, longint y, int j);
+      longint t;
+      longint u;
+      longint gap;
+      if (i == j || window == 0)
+        return 1'b0;
+      if (!has_event(x, i) || !has_event(y, j))
+        return 1'b0;
+      t = 16 * x + fine_of(x, i);
+      u = 16 * y + fine_of(y, j);
+      gap = (t > u) ? t - u : u - t;
+      return gap < window && fov[pair_index(i, j)];
+    endfunction
+
+    function int partner_count(longint x, int i);
+      int n;
+      n = 0;
+      for (longint y = x - 1; y <= x + 1; y++)
+        for (int j = 0; j < LANES; j++)
+          if (is_partner(x, i, y, j))
+            n++;
+      return n;
+    endfunction
+
+    // Lane front ends: trim, edge detection and coarse delay for the word captured as word w.
+    function void step(longint w, logic [16*LANES-1:0] word);
+      bit [15:0] raw;
+      bit [31:0] both;
+      bit        earlier;
+      bit        sample;
+      int        first;
+      int        count;
+      longint    aligned;
+      int        s;
+      last_word = w;
+      for (int lane = 0; lane < LANES; lane++) begin
+        raw = lane_en[lane] ? 16'(word[16*lane +: 16]) : 16'h0;
+        if ($isunknown(word[16*lane +: 16]) && lane_en[lane])
+          report_error($sformatf("model: unknown sample word on lane %0d", lane));
+        both = {raw, prev_raw[lane]};
+        earlier = prev_last[lane];
+        first = -1;
+        count = 0;
+        for (int k = 0; k < 16; k++) begin
+          sample = both[16 + k - trim[lane]];
+          if (sample && !earlier) begin
+            if (first < 0)
+              first = k;
+            count++;
+          end
+          earlier = sample;
+        end
+        prev_last[lane] = both[31 - trim[lane]];
+        prev_raw[lane] = raw;
+        if (first >= 0 && lane_en[lane]) begin
+          extra[lane] += count - 1;
+          aligned = w + delay[lane];
+          claim(aligned);
+          s = slot(aligned);
+          ring_valid[s][lane] = 1'b1;
+          ring_fine[s][lane] = first;
+          ring_opt[s][lane] = optional_lane[lane];
+          ring_group[s][lane] = optional_group[lane];
+        end
+      end
+      decide(w - 2);
+    endfunction
+
+    // Decision for aligned word a, once words up to a + 2 are known.
+    function void decide(longint a);
+      int      s;
+      int      n;
+      int      cls;
+      int      partner_n;
+      bit [LANES-1:0] bits;
+      single_t word_singles[$];
+      single_t rec;
+      frame_c  frame;
+      pair_t   pair;
+      bit      mult;
+      int      pos;
+      int      low;
+      int      high;
+      longint  low_word;
+      longint  high_word;
+      int      ref_fine;
+      longint  ref_time;
+      longint  other_time;
+      hist_offer_t offer;
+
+      bits = '0;
+      frame = new();
+      frame.word = a;
+      for (int i = 0; i < LANES; i++) begin
+        if (!has_event(a, i))
+          continue;
+        n = partner_count(a, i);
+        if (n == 0)
+          cls = 0;
+        else if (n >= 2)
+          cls = 2;
+        else begin
+          cls = 1;
+          for (longint y = a - 1; y <= a + 1; y++)
+            for (int j = 0; j < LANES; j++)
+              if (is_partner(a, i, y, j) && partner_count(y, j) >= 2)
+                cls = 2;
+        end
+        if (mode ? (n >= 1) : (cls == 1)) begin
+          bits[i] = 1'b1;
+          trig_word[i].push_back(a);
+          trig_capture[i].push_back(delay[i] == 0 ? a : -1);
+        end
+        s = slot(a);
+        if (ring_opt[s][i] && n > 0)
+          report_error($sformatf("model: optional event of lane %0d in word %0d has partners", i, a));
+        if (!ring_opt[s][i])
+          events[i]++;
+        rec.lane = i;
+        rec.cls = cls;
+        rec.word = a;
+        rec.fine = fine_of(a, i);
+        rec.optional = ring_opt[s][i];
+        rec.group = ring_group[s][i];
+        pos = word_singles.size();
+        while (pos > 0 && word_singles[pos - 1].fine > rec.fine)
+          pos--;
+        word_singles.insert(pos, rec);
+
+        // pairs whose earlier event lies in word a
+        for (longint y = a; y <= a + 1; y++) begin
+          for (int j = 0; j < LANES; j++) begin
+            if (y == a && j <= i)
+              continue;
+            if (!is_partner(a, i, y, j))
+              continue;
+            mult = (n >= 2) || (partner_count(y, j) >= 2);
+            if (mult && !mode)
+              continue;
+            low = (i < j) ? i : j;
+            high = (i < j) ? j : i;
+            low_word = (i < j) ? a : y;
+            high_word = (i < j) ? y : a;
+            pair.lane_a = low;
+            pair.lane_b = high;
+            pair.word_a = low_word;
+            pair.fine_a = fine_of(low_word, low);
+            pair.word_b = high_word;
+            pair.fine_b = fine_of(high_word, high);
+            pair.mult = mult;
+            frame.pairs.push_back(pair);
+            if (hist_en && !mult && (i == ref_lane || j == ref_lane)) begin
+              if (i == ref_lane) begin
+                ref_time = 16 * a + fine_of(a, i);
+                other_time = 16 * y + fine_of(y, j);
+                offer.lane = j;
+              end
+              else begin
+                ref_time = 16 * y + fine_of(y, j);
+                other_time = 16 * a + fine_of(a, i);
+                offer.lane = i;
+              end
+              offer.frame = a;
+              offer.same_word = (y == a);
+              offer.bin = int'(other_time - ref_time) + 16;
+              hist_offer(offer);
+            end
+          end
+        end
+      end
+      foreach (word_singles[k]) begin
+        exp_single.push_back(word_singles[k]);
+        singles_expected++;
+      end
+      if (frame.pairs.size() > 0) begin
+        exp_frame.push_back(frame);
+        frames_expected++;
+        pairs_expected += frame.pairs.size();
+      end
+      s = slot(a);
+      trig_tag[s] = a;
+      trig_bits[s] = bits;
+      if (a >= 0)
+        trig_expected_count += $countones(bits);
+    endfunction
+
+    function bit [LANES-1:0] trig_for(longint a);
+      int s;
+      s = slot(a);
+      if (a < 0 || trig_tag[s] != a)
+        return '0;
+      return trig_bits[s];
+    endfunction
+
+    // Configuration changes, applied at quiet times
+
+    function void set_lane_en(bit [LANES-1:0] value);
+      int s;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_en[lane] && !value[lane]) begin
+          // discard undecided events still in the coarse delay
+          for (longint a = last_word - 1; a <= last_word + 8; a++) begin
+            s = slot(a);
+            if (ring_tag[s] == a && !ring_opt[s][lane])
+              ring_valid[s][lane] = 1'b0;
+          end
+          prev_raw[lane] = '0;
+          prev_last[lane] = 1'b0;
+        end
+      end
+      lane_en = value;
+    endfunction
+
+    function void set_optional(int lane, bit on, int group);
+      optional_lane[lane] = on;
+      optional_group[lane] = group;
+    endfunction
+
+    // Histogram
+
+    function void hist_add(int lane, int bin, int lo_step, int hi_step);
+      if (!hist_known[lane][bin])
+        return;
+      hist_lo[lane][bin] += lo_step;
+      hist_hi[lane][bin] += hi_step;
+      if (hist_lo[lane][bin] > 65535)
+        hist_lo[lane][bin] = 65535;
+      if (hist_hi[lane][bin] > 65535)
+        hist_hi[lane][bin] = 65535;
+    endfunction
+
+    function void hist_offer(hist_offer_t offer);
+      if (hist_pending.size() > 0 && offer.frame > hist_pending[hist_pending.size() - 1].frame + 2)
+        hist_resolve();
+      hist_pending.push_back(offer);
+      hist_offered++;
+    endfunction
+
+    // Pairs closer than three frames can meet in the two-cycle update, and a pair spanning two words may be
+    // offered with either word, so such a cluster is resolved exactly only when all its pairs lie within one word.
+    function void hist_resolve();
+      bit     exact;
+      longint taken;
+      exact = 1'b1;
+      foreach (hist_pending[k])
+        if (!hist_pending[k].same_word)
+          exact = 1'b0;
+      if (hist_pending.size() == 1)
+        exact = 1'b1;
+      taken = -1000;
+      foreach (hist_pending[k]) begin
+        if (exact) begin
+          if (hist_pending[k].frame >= taken + 2) begin
+            hist_add(hist_pending[k].lane, hist_pending[k].bin, 1, 1);
+            taken = hist_pending[k].frame;
+          end
+          else begin
+            missed_lo++;
+            missed_hi++;
+          end
+        end
+        else begin
+          hist_add(hist_pending[k].lane, hist_pending[k].bin, 0, 1);
+          missed_hi++;
+        end
+      end
+      hist_pending.delete();
+    endfunction
+
+    // Registers
+
+    function bit lane_cfg_address(bit [11:0] addr);
+      return addr >= REG_LANE_CFG && addr < REG_LANE_CFG + 12'(4 * LANES);
+    endfunction
+
+    function bit mapped(bit [11:0] address);
+      bit [11:0] addr;
+      addr = {address[11:2], 2'b00};
+      if (addr <= REG_WORD_COUNT)
+        return 1'b1;
+      if (lane_cfg_address(addr))
+        return 1'b1;
+      if (addr >= 12'h100 && addr < 12'h100 + 12'(16 * LANES))
+        return addr[3:2] != 2'b11;
+      return addr >= REG_HIST;
+    endfunction
+
+    function bit [31:0] fov_word(int n);
+      bit [31:0] value;
+      value = '0;
+      for (int b = 0; b < 32; b++)
+        if (32 * n + b < PAIRS)
+          value[b] = fov[32 * n + b];
+      return value;
+    endfunction
+
+    // Write as served by the core; returns the expected pslverr.
+    function bit write(bit [11:0] address, bit [31:0] data);
+      bit [11:0] addr;
+      int        lane;
+      int        index;
+      addr = {address[11:2], 2'b00};
+      if (!mapped(addr))
+        return 1'b1;
+      if (addr == REG_CTRL) begin
+        mode = data[0];
+        hist_en = data[1];
+        window = int'(data[7:4]);
+        ref_lane = int'(data[11:8]);
+      end
+      else if (addr == REG_LANE_EN)
+        set_lane_en(data[LANES-1:0]);
+      else if (addr == REG_STATUS)
+        status &= ~data[2:0];
+      else if (addr >= REG_FOV0 && addr < REG_PAIR_DROPS) begin
+        index = (addr - REG_FOV0) / 4;
+        for (int b = 0; b < 32; b++)
+          if (32 * index + b < PAIRS)
+            fov[32 * index + b] = data[b];
+      end
+      else if (addr == REG_PAIR_DROPS)
+        pair_drops = 0;
+      else if (addr == REG_HIST_MISSED) begin
+        hist_resolve();
+        missed_lo = 0;
+        missed_hi = 0;
+      end
+      else if (lane_cfg_address(addr)) begin
+        lane = (addr - REG_LANE_CFG) / 4;
+        if (lane_en[lane])
+          return 1'b1;
+        trim[lane] = int'(data[3:0]);
+        delay[lane] = int'(data[6:4]);
+      end
+      else if (addr >= 12'h100 && addr < REG_HIST) begin
+        lane = (addr - 12'h100) / 16;
+        case (addr[3:2])
+          2'b00: events[lane] = 0;
+          2'b01: extra[lane] = 0;
+          default: lost[lane] = 0;
+        endcase
+      end
+      else if (addr >= REG_HIST) begin
+        index = (addr - REG_HIST) / 4;
+        hist_resolve();
+        hist_known[index / 32][index % 32] = 1'b1;
+        hist_lo[index / 32][index % 32] = int'(data[15:0]);
+        hist_hi[index / 32][index % 32] = int'(data[15:0]);
+      end
+      return 1'b0;
+    endfunction
+
+    // Expected read: value, or a range for histogram contents and HIST_MISSED.
+    function read_kind_t read(bit [11:0] address, output bit [31:0] value, output bit [31:0] high, output bit error);
+      bit [11:0] addr;
+      int        lane;
+      int        index;
+      addr = {address[11:2], 2'b00};
+      value = '0;
+      high = '0;
+      error = !mapped(addr);
+      if (error)
+        return READ_EXACT;
+      if (addr == REG_ID)
+        value = ID_VALUE;
+      else if (addr == REG_CTRL)
+        value = {20'h0, 4'(ref_lane), 4'(window), 2'b00, hist_en, mode};
+      else if (addr == REG_LANE_EN)
+        value = 32'(lane_en);
+      else if (addr == REG_STATUS)
+        value = 32'(status);
+      else if (addr >= REG_FOV0 && addr < REG_PAIR_DROPS)
+        value = fov_word((addr - REG_FOV0) / 4);
+      else if (addr == REG_PAIR_DROPS)
+        value = 32'(pair_drops & 16'hFFFF);
+      else if (addr == REG_HIST_MISSED) begin
+        hist_resolve();
+        value = 32'(missed_lo & 16'hFFFF);
+        high = 32'(missed_hi & 16'hFFFF);
+        return (missed_lo == missed_hi) ? READ_EXACT : READ_RANGE;
+      end
+      else if (addr == REG_WORD_COUNT)
+        return READ_WORD_COUNT;
+      else if (lane_cfg_address(addr)) begin
+        lane = (addr - REG_LANE_CFG) / 4;
+        value = {25'h0, 3'(delay[lane]), 4'(trim[lane])};
+      end
+      else if (addr >= 12'h100 && addr < REG_HIST) begin
+        lane = (addr - 12'h100) / 16;
+        case (addr[3:2])
+          2'b00: value = 32'(events[lane] & 16'hFFFF);
+          2'b01: value = 32'(extra[lane] & 16'hFFFF);
+          default: value = 32'(lost[lane] & 16'hFFFF);
+        endcase
+      end
+      else begin
+        index = (addr - REG_HIST) / 4;
+        hist_resolve();
+        if (!hist_known[index / 32][index % 32])
+          return READ_ANY;
+        value = 32'(hist_lo[index / 32][index % 32]);
+        high = 32'(hist_hi[index / 32][index % 32]);
+        return (value == high) ? READ_EXACT : READ_RANGE;
+      end
+      return READ_EXACT;
+    endfunction
+
+    // Narrow a range once the block's value has been read and accepted.
+    function void settle(bit [11:0] address, bit [31:0] data);
+      bit [11:0] addr;
+      int        index;
+      addr = {address[11:2], 2'b00};
+      if (addr == REG_HIST_MISSED) begin
+        missed_lo = int'(data[15:0]);
+        missed_hi = int'(data[15:0]);
+      end
+      else if (addr >= REG_HIST) begin
+        index = (addr - REG_HIST) / 4;
+        hist_known[index / 32][index % 32] = 1'b1;
+        hist_lo[index / 32][index % 32] = int'(data[15:0]);
+        hist_hi[index / 32][index % 32] = int'(data[15:0]);
+      end
+    endfunction
+
+    // Record a histogram bin whose contents were unknown, once read.
+    function void learn_bin(bit [11:0] address, bit [15:0] data);
+      int index;
+      index = (address - REG_HIST) / 4;
+      if (!hist_known[index / 32][index % 32]) begin
+        hist_known[index / 32][index % 32] = 1'b1;
+        hist_lo[index / 32][index % 32] = int'(data);
+        hist_hi[index / 32][index % 32] = int'(data);
+      end
+    endfunction
+
+    // Single record scoreboard
+
+    function void drop_single(single_t s);
+      if (s.optional) begin
+        group_skipped[s.group] = 1'b1;
+        return;
+      end
+      if (!allow_single_drop)
+        report_error($sformatf("single record lane %0d time %0d (word %0d fine %0d) missing or out of order",
+                               s.lane, single_time(s), s.word, s.fine));
+      lost[s.lane]++;
+      status[1] = 1'b1;
+      buffer_pending_lost[s.lane / 2] = 1'b1;
+      singles_dropped++;
+    endfunction
+
+    function void accept_single(bit [31:0] data);
+      int      lane;
+      bit      lost_bit;
+      int      cls;
+      longint  coarse;
+      int      fine;
+      int      match;
+      longint  t;
+      single_t found;
+      single_t kept[$];
+      single_t item;
+      bit      equal_same_buffer;
+
+      lane = int'(data[31:28]);
+      lost_bit = data[27];
+      cls = int'(data[26:25]);
+      coarse = longint'(data[24:4]);
+      fine = int'(data[3:0]);
+      match = -1;
+      foreach (exp_single[k]) begin
+        if (exp_single[k].lane == lane && (exp_single[k].word % COARSE_MOD) == coarse && exp_single[k].fine == fine) begin
+          match = k;
+          break;
+        end
+      end
+      if (match < 0) begin
+        report_error($sformatf("unexpected single record %08h: lane %0d coarse %0d fine %0d class %0d", data, lane,
+                               coarse, fine, cls));
+        return;
+      end
+      found = exp_single[match];
+      t = single_time(found);
+
+      // records before it in time are lost, those at the same time may still come
+      for (int k = 0; k <= match; k++) begin
+        item = exp_single.pop_front();
+        if (k == match)
+          continue;
+        if (single_time(item) < t)
+          drop_single(item);
+        else
+          kept.push_back(item);
+      end
+      for (int k = kept.size() - 1; k >= 0; k--)
+        exp_single.push_front(kept[k]);
+
+      if (found.optional && group_skipped.exists(found.group))
+        report_error($sformatf("single record of lane %0d word %0d after an earlier one of its group was left out",
+                               lane, found.word));
+      if (cls != found.cls)
+        report_error($sformatf("single record lane %0d word %0d fine %0d: class %0d, expected %0d", lane, found.word,
+                               fine, cls, found.cls));
+      if (lost_bit != buffer_pending_lost[lane / 2]) begin
+        equal_same_buffer = 1'b0;
+        foreach (exp_single[k])
+          if (exp_single[k].lane / 2 == lane / 2 && single_time(exp_single[k]) == t)
+            equal_same_buffer = 1'b1;
+        if (!(lost_bit && allow_single_drop && equal_same_buffer))
+          report_error($sformatf("single record lane %0d word %0d fine %0d: LOST %0d, expected %0d", lane,
+                                 found.word, fine, lost_bit, buffer_pending_lost[lane / 2]));
+      end
+      buffer_pending_lost[lane / 2] = 1'b0;
+      if (found.optional)
+        events[lane]++;
+      singles_delivered++;
+    endfunction
+
+    // Coincidence record scoreboard
+
+    function void drop_frame(frame_c frame);
+      if (!allow_frame_drop)
+        report_error($sformatf("frame of word %0d (%0d pairs) missing or out of order", frame.word,
+                               frame.pairs.size()));
+      pair_drops++;
+      status[2] = 1'b1;
+      frames_dropped_pending++;
+      frames_dropped++;
+      pairs_dropped += frame.pairs.size();
+    endfunction
+
+    function void accept_coinc(bit [63:0] data);
+      pair_t  pair;
+      bit     lost_bit;
+      int     number;
+      int     frame_index;
+      int     pair_index_found;
+      frame_c frame;
+
+      pair.lane_a = int'(data[63:60]);
+      pair.lane_b = int'(data[59:56]);
+      pair.word_a = longint'(data[55:35]);
+      pair.fine_a = int'(data[34:31]);
+      pair.word_b = longint'(data[30:10]);
+      pair.fine_b = int'(data[9:6]);
+      pair.mult = data[5];
+      lost_bit = data[4];
+      number = int'(data[3:0]);
+      pairs_delivered++;
+
+      if (open_frame != null) begin
+        pair_index_found = -1;
+        foreach (open_frame.pairs[k])
+          if (same_pair(open_frame.pairs[k], pair)) begin
+            pair_index_found = k;
+            break;
+          end
+        if (pair_index_found < 0) begin
+          report_error($sformatf("coincidence record %016h %s is not in the open frame of word %0d (%0d pairs left)",
+                                 data, pair_text(pair), open_frame.word, open_frame.pairs.size()));
+          return;
+        end
+        if (number != open_number || lost_bit)
+          report_error($sformatf("coincidence record %s: FRAME %0d LOST %0d, expected FRAME %0d LOST 0",
+                                 pair_text(pair), number, lost_bit, open_number));
+        if (open_frame.pairs[pair_index_found].mult != pair.mult)
+          report_error($sformatf("coincidence record %s: MULT %0d, expected %0d", pair_text(pair), pair.mult,
+                                 open_frame.pairs[pair_index_found].mult));
+        open_frame.pairs.delete(pair_index_found);
+        if (open_frame.pairs.size() == 0)
+          open_frame = null;
+        return;
+      end
+
+      // first record of a frame
+      frame_index = -1;
+      pair_index_found = -1;
+      foreach (exp_frame[f]) begin
+        foreach (exp_frame[f].pairs[k])
+          if (same_pair(exp_frame[f].pairs[k], pair)) begin
+            frame_index = f;
+            pair_index_found = k;
+            break;
+          end
+        if (frame_index >= 0)
+          break;
+      end
+      if (frame_index < 0) begin
+        report_error($sformatf("unexpected coincidence record %016h %s", data, pair_text(pair)));
+        return;
+      end
+      for (int f = 0; f < frame_index; f++)
+        drop_frame(exp_frame.pop_front());
+      frame = exp_frame.pop_front();
+      if (number != frame_count % 16)
+        report_error($sformatf("frame of word %0d: FRAME %0d, expected %0d", frame.word, number, frame_count % 16));
+      if (lost_bit != (frames_dropped_pending > 0))
+        report_error($sformatf("frame of word %0d: LOST %0d, expected %0d", frame.word, lost_bit,
+                               frames_dropped_pending > 0));
+      if (frame.pairs[pair_index_found].mult != pair.mult)
+        report_error($sformatf("coincidence record %s: MULT %0d, expected %0d", pair_text(pair), pair.mult,
+                               frame.pairs[pair_index_found].mult));
+      open_number = frame_count % 16;
+      frame_count++;
+      frames_dropped_pending = 0;
+      kept_word[frame.word] = 1'b1;
+      frame.pairs.delete(pair_index_found);
+      if (frame.pairs.size() > 0)
+        open_frame = frame;
+    endfunction
+
+    // Everything still expected after the ports have drained is lost.
+    function void flush();
+      while (exp_single.size() > 0)
+        drop_single(exp_single.pop_front());
+      if (open_frame != null) begin
+        report_error($sformatf("frame of word %0d left incomplete, %0d pairs missing", open_frame.word,
+                               open_frame.pairs.size()));
+        open_frame = null;
+      end
+      while (exp_frame.size() > 0)
+        drop_frame(exp_frame.pop_front());
+    endfunction
+
+    function int outstanding_singles(int buffer);
+      int n;
+      n = 0;
+      foreach (exp_single[k])
+        if (exp_single[k].lane / 2 == buffer)
+          n++;
+      return n;
+    endfunction
+
+    function int outstanding_pairs();
+      int n;
+      n = (open_frame != null) ? open_frame.pairs.size() : 0;
+      foreach (exp_frame[f])
+        n += exp_frame[f].pairs.size();
+      return n;
+    endfunction
+
+  endclass
+
+endpackage
