@@ -1,0 +1,289 @@
+// Skew histogram
+
+module cdp_hist #(
+  parameter int LANES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cg_test,
+  input  logic        hist_en,
+  input  logic [3:0]  ref_lane,
+  input  logic        pair_fire,
+  input  logic [63:0] pair_data,
+  input  logic        mem_req,
+  input  logic        mem_write,
+  input  logic [8:0]  mem_addr,
+  input  logic [15:0] mem_wdata,
+  output logic        mem_ack,
+  output logic [15:0] mem_rdata,
+  output logic        miss_strobe
+);
+
+  logic        gclk;
+  logic        gate_en;
+  logic        phase;
+
+  // Incoming pair
+  logic        ref_is_a;
+  logic        ref_is_b;
+  logic        qualify;
+  logic        take;
+  logic        took;
+  logic [3:0]  other_lane;
+  logic        other_coarse;
+  logic [3:0]  other_fine;
+  logic        ref_coarse;
+  logic [3:0]  ref_fine;
+  logic [4:0]  bin;
+
+  // Update waiting for its read slot
+  logic        update_valid;
+  logic        update_bank;
+  logic [7:0]  update_addr;
+
+  // APB access
+  logic        access_valid;
+  logic [1:0]  access_age;
+  logic        access_write;
+  logic        access_bank;
+  logic [7:0]  access_addr;
+  logic [15:0] access_wdata;
+
+  // Read stages
+  logic        read_update;
+  logic        read_access;
+  logic        first_valid;
+  logic        first_access;
+  logic        first_bank;
+  logic [7:0]  first_addr;
+  logic        second_valid;
+  logic        second_access;
+  logic        second_bank;
+  logic [7:0]  second_addr;
+  logic        second_bypass;
+  logic [15:0] read_data_0;
+  logic [15:0] read_data_1;
+  logic [15:0] read_q_0;
+  logic [15:0] read_q_1;
+  logic [15:0] count_0;
+  logic [15:0] count_1;
+  logic [15:0] count_bypass;
+  logic [15:0] new_count;
+  logic        second_update;
+  logic        write_access;
+
+  // Write stage
+  logic        write_valid;
+  logic        write_bank;
+  logic [7:0]  write_addr;
+  logic [15:0] write_data;
+
+  logic [1:0]  bank_en;
+  logic [7:0]  bank_addr;
+
+  // Check that the two banks hold every lane
+  initial assert (LANES <= 16);
+
+  // Pairs with the reference lane
+  assign ref_is_a = pair_data[63:60] == ref_lane;
+  assign ref_is_b = pair_data[59:56] == ref_lane;
+  assign qualify = hist_en & pair_fire & ~pair_data[5] & (ref_is_a | ref_is_b);
+
+  // One pair in two cycles
+  // An APB access that has waited two cycles holds off new pairs, so that it finds a slot even at the full pair rate.
+  assign take = qualify & ~took & ~(access_valid & access_age[1]);
+
+  // Bin u - t + 16, where only the low coarse bit survives modulo 32
+  assign other_lane = ref_is_a ? pair_data[59:56] : pair_data[63:60];
+  assign other_coarse = ref_is_a ? pair_data[10] : pair_data[35];
+  assign other_fine = ref_is_a ? pair_data[9:6] : pair_data[34:31];
+  assign ref_coarse = ref_is_a ? pair_data[35] : pair_data[10];
+  assign ref_fine = ref_is_a ? pair_data[34:31] : pair_data[9:6];
+  assign bin = {~(other_coarse ^ ref_coarse), 4'd0} + {1'b0, other_fine} - {1'b0, ref_fine};
+
+  // Clock gate
+  assign gate_en = hist_en | mem_req | access_valid | update_valid | first_valid | second_valid | write_valid;
+
+  cdp_clock_gate u_cg_hist (
+    .clk         (clk),
+    .enable      (gate_en),
+    .test_enable (cg_test),
+    .gclk        (gclk)
+  );
+
+  // Cycle parity, reads on even and writes on odd cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // Slot owners
+  assign read_update = ~phase & update_valid;
+  assign read_access = ~phase & ~update_valid & access_valid & ~access_write;
+  assign second_update = second_valid & ~second_access;
+  assign write_access = ~phase & ~second_update & access_valid & access_write;
+
+  // Bank controls
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_en[b] = (read_update & (update_bank == b[0])) | (read_access & (access_bank == b[0])) | (write_valid & (write_bank == b[0]));
+    end
+    if (write_valid) begin
+      bank_addr = write_addr;
+    end else if (update_valid) begin
+      bank_addr = update_addr;
+    end else begin
+      bank_addr = access_addr;
+    end
+  end
+
+  cdp_sram_1p256x16 u_bank_0 (
+    .clk   (clk),
+    .en    (bank_en[0]),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_data),
+    .rdata (read_data_0)
+  );
+
+  cdp_sram_1p256x16 u_bank_1 (
+    .clk   (clk),
+    .en    (bank_en[1]),
+    .we    (write_valid),
+    .addr  (bank_addr),
+    .wdata (write_data),
+    .rdata (read_data_1)
+  );
+
+  // Read data capture
+  always_ff @(posedge gclk) begin
+    read_q_0 <= read_data_0;
+    read_q_1 <= read_data_1;
+  end
+
+  // Pair intake
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      took <= 1'b0;
+      update_valid <= 1'b0;
+    end else begin
+      took <= take;
+      update_valid <= take | (update_valid & ~read_update);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (take) begin
+      update_bank <= other_lane[3];
+      update_addr <= {other_lane[2:0], bin};
+    end
+  end
+
+  // APB access
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_age <= '0;
+    end else begin
+      access_valid <= mem_req | (access_valid & ~read_access & ~write_access);
+      if (mem_req) begin
+        access_age <= '0;
+      end else if (access_valid && !access_age[1]) begin
+        access_age <= access_age + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (mem_req) begin
+      access_write <= mem_write;
+      access_bank <= mem_addr[8];
+      access_addr <= mem_addr[7:0];
+      access_wdata <= mem_wdata;
+    end
+  end
+
+  // Read stages
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= read_update | read_access;
+      second_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    first_access <= read_access;
+    first_bank <= read_update ? update_bank : access_bank;
+    first_addr <= read_update ? update_addr : access_addr;
+    second_access <= first_access;
+    second_bank <= first_bank;
+    second_addr <= first_addr;
+    second_bypass <= write_valid & (write_bank == first_bank) & (write_addr == first_addr);
+  end
+
+  // Add one, saturating
+  // Each source gets its own adder so that the bank and bypass selects come after the carry chain.
+  // A write that followed the read is newer than the read data, so it is taken instead.
+  function automatic logic [15:0] add_one(input logic [15:0] count);
+    return (&count) ? count : count + 16'd1;
+  endfunction
+
+  assign count_0 = add_one(read_q_0);
+  assign count_1 = add_one(read_q_1);
+  assign count_bypass = add_one(write_data);
+
+  always_comb begin
+    if (second_bypass) begin
+      new_count = count_bypass;
+    end else if (second_bank) begin
+      new_count = count_1;
+    end else begin
+      new_count = count_0;
+    end
+  end
+
+  // Write stage
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= second_update | write_access;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (second_update) begin
+      write_bank <= second_bank;
+      write_addr <= second_addr;
+      write_data <= new_count;
+    end else if (write_access) begin
+      write_bank <= access_bank;
+      write_addr <= access_addr;
+      write_data <= access_wdata;
+    end
+  end
+
+  // Answers
+  always_ff @(posedge gclk) begin
+    if (second_valid && second_access) begin
+      mem_rdata <= second_bank ? read_q_1 : read_q_0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_ack <= 1'b0;
+      miss_strobe <= 1'b0;
+    end else begin
+      mem_ack <= (second_valid & second_access) | write_access;
+      miss_strobe <= qualify & ~take;
+    end
+  end
+
+endmodule
