@@ -55,7 +55,7 @@ that test or run exists in the repository now.
      - medium
      - Each lane fires with probability 1/16 a word, a mean of one event a cycle. The single port drains one a cycle,
        so the backlog is a driftless random walk and overflows.
-     - The sustained rate is an envelope of at most n + B events in any n words, B = 120. Loss beyond it is counted
+     - The sustained rate is an envelope of at most n + B events in any n words, a word in which both lanes of a pair fire counting one extra, B = 200. Loss beyond it is counted
        per lane and tagged on the next record.
      - Workload run with ``FIGURE dropped`` 0, and bench run ``test=overload`` beyond the envelope showing counts and tags.
      - pending
@@ -64,8 +64,8 @@ that test or run exists in the repository now.
      - Flag mode: lanes 0, 5, 10 and 15 fire together every fourth word, 6 pairs each time, so 1.5 records a cycle
        arrive at a port that carries 1. A 16-fold multiple gives 120 pairs in one frame.
      - The frame queue holds at least a full 16-fold multiple. Frames beyond its depth are dropped whole and counted.
-     - Bench run ``test=multiple``: one 16-fold multiple in flag mode arrives complete, back-to-back multiples show
-       counted drops.
+     - Bench run ``test=multiple``: one 12-fold multiple (66 pairs, the most that 12 lanes give) in flag mode arrives
+       complete, back-to-back multiples show counted drops.
      - pending
    * - R7
      - medium
@@ -81,8 +81,8 @@ that test or run exists in the repository now.
      - A low first count makes the size rule pick 18 lanes: 576 bins against 512 histogram words, and nine buffer
        macros in two arms.
      - ``LANES`` limited to even values from 12 to 16.
-     - First synthesis count and the chosen ``LANES`` in the run record.
-     - pending
+     - First synthesis count and the chosen ``LANES`` (12) in the run record of the trial synthesis.
+     - yes
    * - R9
      - medium
      - ``single_ready`` held low for 20 ms. A quiet buffer's record from 17 ms is compared modulo the coarse time and

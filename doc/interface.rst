@@ -8,7 +8,7 @@ free. The pipeline behind these rules is described in the Sardoal-CDP specificat
 Ports
 -----
 
-``LANES`` is 16. Port order in the module header is the order of this table.
+``LANES`` is 12. Port order in the module header is the order of this table.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ Coincidences
 Two events of different lanes ``i`` and ``j``, at times ``t`` and ``u``, are partners when ``|t - u| < W``, where
 ``W`` is ``CTRL.WINDOW`` (1 to 15 samples, 0 gives no partners), and bit ``p(i, j)`` of the field-of-view mask is 1.
 Since ``W < 16``, partners lie in the same aligned word or in neighbouring ones. The pair index for ``i < j`` is
-``p(i, j) = 16i - i(i + 1)/2 + (j - i - 1)``, so ``p(0, 1) = 0``, ``p(0, 15) = 14``, ``p(1, 2) = 15`` and
-``p(14, 15) = 119``.
+``p(i, j) = i LANES - i(i + 1)/2 + (j - i - 1)``. With 12 lanes there are 66 pairs, ``p(0, 1) = 0``, ``p(0, 11) = 10``,
+``p(1, 2) = 11`` and ``p(10, 11) = 65``.
 
 An event with no partner is unpaired. A pair of partners is multiple when either of its events has another partner,
 and accepted otherwise. ``CTRL.MODE`` selects what happens to multiple pairs.
@@ -216,8 +216,9 @@ no record stays in the block for more than 2\ :sup:`21` words (15.4 ms), for exa
 low. When the oldest held record reaches an age of 2\ :sup:`20` words, ``STATUS.AGE`` is set, and from then on the
 order of records older than 2\ :sup:`21` words is not specified.
 
-Lanes ``2b`` and ``2b + 1`` share buffer ``b`` of 256 records. No record is dropped while the events of all lanes
-together keep to the envelope of at most ``n + B`` events in any ``n`` consecutive words, with ``B = 120``. A record that
+Lanes ``2b`` and ``2b + 1`` share buffer ``b`` of 256 records. No record is dropped while the traffic keeps to the
+envelope: in any ``n`` consecutive aligned words, the events of all lanes, plus one for every word in which both lanes
+of one pair have an event (counted for each such pair), number at most ``n + B``, with ``B = 200``. A record that
 finds its buffer full is dropped, counted in its lane's ``LOST`` counter, and sets ``STATUS.SLOST`` and the ``LOST``
 bit of the next record written to that buffer.
 
@@ -267,7 +268,7 @@ in word ``a``: pairs with both events in word ``a``, and pairs with one event in
 ``a + 1``. An empty frame is not counted. Frames leave in order of ``a``, each complete and contiguous, and the order
 of pairs inside a frame is free. ``FRAME`` counts the frames that were kept, from 0 after reset.
 
-The frame queue holds at least one full frame of 120 pairs. A frame that finds the queue full is dropped whole,
+The frame queue holds at least one full frame of 66 pairs, the pairs of a 12-fold multiple. A frame that finds the queue full is dropped whole,
 counted in ``PAIR_DROPS``, and sets ``STATUS.PLOST``. Behind the frame queue, the coincidence buffer holds 512
 records. With ``coinc_ready`` held high and records waiting in that buffer, the port delivers one record a cycle.
 
@@ -310,7 +311,7 @@ Access to an address that is not listed ends with ``pslverr`` and has no effect,
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CDC0110
+     - 0x5CDC010C
      - [31:16] 0x5CDC, [15:8] version 1, [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
@@ -321,17 +322,17 @@ Access to an address that is not listed ends with ``pslverr`` and has no effect,
      - ``LANE_EN``
      - RW
      - 0
-     - [15:0] lane enables
+     - [11:0] lane enables
    * - 0x00C
      - ``STATUS``
      - W1C
      - 0
      - [0] ``AGE``, [1] ``SLOST``, [2] ``PLOST``. Writing 1 clears a bit. A bit that is set and cleared in one cycle stays set
-   * - 0x010 to 0x01C
-     - ``FOV0`` to ``FOV3``
+   * - 0x010 to 0x018
+     - ``FOV0`` to ``FOV2``
      - RW
      - all ones
-     - Bit ``b`` of ``FOVn`` is pair index ``32n + b``. ``FOV3`` has bits [23:0] only
+     - Bit ``b`` of ``FOVn`` is pair index ``32n + b``. ``FOV2`` has bits [1:0] only
    * - 0x020
      - ``PAIR_DROPS``
      - RC

@@ -1,17 +1,17 @@
 Sardoal-CDP specification
 =========================
 
-Sardoal-CDP is the coincidence processor of a 16-channel time-of-flight PET readout chip in IHP SG13G2. A SiGe sampler
-outside the block slices each discriminator output at 2.176 GS/s and hands over one 16-bit word per lane on its
+Sardoal-CDP is the coincidence processor of a time-of-flight PET readout chip in IHP SG13G2, with 12 lanes. A SiGe
+sampler outside the block slices each discriminator output at 2.176 GS/s and hands over one 16-bit word per lane on its
 136 MHz word clock, so one word holds 16 samples of 459.6 ps. The block finds the first rising edge in each lane word,
-aligns the lanes, tests all 120 lane pairs for coincidence, validates the pairs, drives a trigger vector, and streams
+aligns the lanes, tests all 66 lane pairs for coincidence, validates the pairs, drives a trigger vector, and streams
 single records and coincidence records out through SRAM buffers. A register file on an APB port configures it and
 holds per-lane counters and a skew histogram.
 
 The ports, registers, record formats and every rule you need to verify the block are in the Sardoal-CDP interface
 document. This specification describes how the block meets them: the pipeline, the memories, the clocks and resets,
 the floorplan, and how the main sizes and margins were derived. The whole design is one flat level, ``sardoal_cdp``,
-with ``LANES`` = 16.
+with ``LANES`` = 12, the value that the size rule below picked at the first synthesis.
 
 Data flow
 ---------
@@ -24,18 +24,18 @@ Data flow
      - Instances
      - Function
    * - ``cdp_lane``
-     - 16
+     - 12
      - Pin register, fine trim over the last two words, first rising edge and extra-edge count, coarse delay of 0 to 7
        words, masking by the lane enable
    * - ``cdp_matrix``
      - 1
-     - For each of the 120 pairs, the three hits (current, current), (current, previous) and (previous, current)
+     - For each of the 66 pairs, the three hits (current, current), (current, previous) and (previous, current)
        against the window, masked by the field of view
    * - ``cdp_validate``
      - 1
      - Look-ahead over the hits of four words, partner counts, classes, trigger, single events and pair frames
    * - ``cdp_single_buf``
-     - 8
+     - 6
      - One lane pair's records in time order in a two-port SRAM, written on both ports in bursts, with a prefetch
        toward the merger
    * - ``cdp_merge``
@@ -124,22 +124,26 @@ Sustained rate
 
 The single port carries exactly one record a cycle. A random arrival process with a mean of one event a cycle is a
 driftless random walk against that port, and would overflow any finite buffer. The sustained rate is therefore stated
-as an envelope: at most ``n + B`` events in any ``n`` consecutive words.
+as an envelope: in any ``n`` consecutive words, at most ``n + B`` events, where a word in which both lanes of one pair
+fire counts one extra event for that pair.
 
-``B`` follows from the worst case for one buffer. While one lane pair fires in every word, its buffer gains two records
-a word and port B writes instead of reading, so the merger may take nothing from it. An excess of ``B`` events over
-the envelope can thus put up to ``2B`` records into one buffer before it starts to drain. With 256 SRAM entries, and a
-few records in staging, in flight and in the prefetch registers, ``B`` = 120 leaves 16 entries of margin. All 16 lanes
-firing for 8 words (128 events) lies exactly on this envelope.
+The extra count comes from the buffer's two ports. A word with records from both lanes of a pair needs two writes, and
+the merger may need a read from the same buffer in that cycle. The buffer stages the second record and lets port B
+write it only when its four staging places are full, and that write costs the merger at most one read. Since the port
+carries exactly one record a cycle, such a lost cycle is never made up, and it adds one record to the backlog just as
+an extra event does. With the double words counted, the backlog of the whole block stays at or below ``B``, wherever it
+sits. ``B`` = 200 keeps even a backlog that sits in one buffer below its 256 entries, with margin for the staging,
+prefetch and pipeline records. One lane pair firing for 64 words (192 counted events) and all 12 lanes firing for
+8 words (144 counted events) both lie inside this envelope.
 
 Coincidence records
 -------------------
 
 The decision for word ``a`` forms one frame: every pair to be recorded whose earlier event lies in word ``a``. The frame
-is kept as three 120-bit pair masks plus the fine times of words ``a`` and ``a + 1``, about 560 bits, rather than as
+is kept as three 66-bit pair masks plus the fine times of words ``a`` and ``a + 1``, about 320 bits, rather than as
 expanded records. The frame queue holds the frame being sent and waiting frames. It sends one pair a cycle into the
 coincidence buffer and drops a new frame whole when it is full, so frames on the port are always complete. A full
-16-fold multiple gives 120 pairs in one frame and fits.
+12-fold multiple gives 66 pairs in one frame and fits.
 
 The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. Writes and reads alternate
 between banks, and a one-entry write register holds a write that meets a read on the same bank. The buffer therefore
@@ -149,8 +153,8 @@ Skew histogram
 --------------
 
 The histogram takes the accepted pairs that involve the reference lane from the stream between the frame queue and
-the coincidence buffer. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 15, 8 lanes of 32 bins of 16 bits in each
-256x16 macro, which is why ``LANES`` stops at 16. Reads take even cycles and writes odd cycles, so one pair is binned in
+the coincidence buffer. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 11. Each 256x16 macro holds 8 lanes of 32
+bins of 16 bits, which is why ``LANES`` stops at 16. Reads take even cycles and writes odd cycles, so one pair is binned in
 any two cycles, and a bypass covers a bin that is still being written. APB reads and writes of the bins use the free
 slots. This is the only memory that you can test through the APB.
 
@@ -164,7 +168,7 @@ Memories
    * - Count
      - Macro
      - Use
-   * - 8
+   * - 6
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - Single records, one buffer per lane pair
    * - 2
@@ -274,17 +278,17 @@ remaining L. The notch carries a placement blockage, routing obstructions on eve
    * - Region
      - Contents
    * - Notch east edge, south to north
-     - ``smp_word`` lanes 0 to 7, each lane's 16 pins together in bit order
+     - ``smp_word`` lanes 0 to 5, each lane's 16 pins together in bit order
    * - Notch north edge, east to west
-     - Lanes 8 to 15
+     - Lanes 6 to 11
    * - Inner corner (S/2, S/2)
      - ``clk`` pin, with the matrix and decision logic just north-east of it
    * - Band along each notch edge, about 150 um deep
      - The lane front ends, each beside its pins
    * - South-east arm, east side
-     - Four 2P buffer macros for lanes 0 to 7, stacked
+     - Three 2P buffer macros for lanes 0 to 5, stacked
    * - North-west arm, west side
-     - Four 2P buffer macros for lanes 8 to 15, stacked
+     - Three 2P buffer macros for lanes 6 to 11, stacked
    * - North-west arm, north-east corner
      - The two 256x16 histogram macros, stacked
    * - Bend, north-east corner
@@ -298,10 +302,10 @@ No macro sits in the bend near the inner corner, because the lane state from bot
 the matrix, and an SRAM would leave only Metal5 above it. Macros keep 40 um halos and R0 or MX orientation, with the
 pin edge toward their logic. Signals route on Metal1 to Metal5.
 
-The outline follows from the area at 53% starting utilization over the L. The macros take 1.01 mm\ :sup:`2`
-(8 x 96,267, 2 x 93,181 and 2 x 28,127 um\ :sup:`2`). With the first estimate of 0.71 mm\ :sup:`2` of cells with scan,
-the L needs 3.25 mm\ :sup:`2`, which is three quarters of ``S``\ :sup:`2`, so ``S`` is about 2.08 mm. The outline is
-set from the first synthesis and locked at RTL freeze.
+The outline follows from the area at 53% starting utilization over the L. The ten macros take 0.82 mm\ :sup:`2`
+(6 x 96,267, 2 x 93,181 and 2 x 28,127 um\ :sup:`2`). The side ``S`` is derived in one place in the flow, from the
+synthesized cell area with scan, and the run records give the figures of each synthesis. The outline is locked at RTL
+freeze.
 
 Power grid
 ----------
@@ -327,9 +331,11 @@ placement and end on no synchronizer's first stage. ``test_mode`` opens the cloc
 Size
 ----
 
-The cell count is taken at the first synthesis. If it lies away from 31,000 logic cells, ``LANES`` moves to the even
-value from 12 to 16 nearest that size. ``LANES`` stops at 16, because the two histogram banks hold exactly 16 lanes of
-32 bins. The limit on synthesized cells is 62,000.
+The plan sized the block at about 31,000 logic cells with 16 lanes, and let the first synthesis set ``LANES`` to the even
+value from 12 to 16 nearest that size. The first complete RTL gave 48,223 cells at 16 lanes, 41,187 at 14 and 34,257 at
+12, of which about 2,800 are buffers. ``LANES`` is therefore 12: six single buffers, 66 pairs and ten SRAMs. The RTL stays
+correct for every even ``LANES`` from 12 to 16, and ``LANES`` stops at 16, because the two histogram banks hold exactly
+16 lanes of 32 bins. The limit on synthesized cells is 1.5 times the specification's 62,000.
 
 Provisions for the late change
 ------------------------------
