@@ -141,9 +141,11 @@ Coincidence records
 
 The decision for word ``a`` forms one frame: every pair to be recorded whose earlier event lies in word ``a``. The frame
 is kept as three 66-bit pair masks plus the fine times of words ``a`` and ``a + 1``, about 320 bits, rather than as
-expanded records. The frame queue holds the frame being sent and waiting frames. It sends one pair a cycle into the
+expanded records. The frame queue holds the frame being sent and two waiting frames. It sends one pair a cycle into the
 coincidence buffer and drops a new frame whole when it is full, so frames on the port are always complete. A full
-12-fold multiple gives 66 pairs in one frame and fits.
+12-fold multiple gives 66 pairs in one frame and fits. With one waiting frame, ordinary random pair traffic already
+drops frames, because a frame of several pairs keeps the queue busy for several cycles. The second waiting frame costs
+about 1,400 cells.
 
 The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. Writes and reads alternate
 between banks, and a one-entry write register holds a write that meets a read on the same bank. The buffer therefore

@@ -133,10 +133,15 @@ module cdp_apb (
   end
 
   // Reset the request with either domain
-  // The core-in-reset level clears it at once. Until the retimed level catches up, the
-  // response logic may still raise a request for a core that has just been reset, and the
-  // core could take that request once it is out of reset.
-  assign request_rst_n = prst_n & core_up_async;
+  // The core reset clears it at once. Until the retimed level catches up, the response
+  // logic may still raise a request for a core that has just been reset, and the core
+  // could take that request once it is out of reset.
+  cdp_reset_sync u_rst_sync_request (
+    .clk       (pclk),
+    .arst_n    (core_rst_n & prst_n),
+    .test_mode (test_mode),
+    .rst_n     (request_rst_n)
+  );
 
   // Raise and drop the request
   // A new request waits for the acknowledge of the last one to fall.

@@ -3,7 +3,7 @@
 module cdp_pair_queue #(
   parameter int LANES = 16,
   parameter int PAIRS = LANES*(LANES-1)/2,
-  parameter int WAIT_FRAMES = 1
+  parameter int WAIT_FRAMES = 2
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -33,27 +33,37 @@ module cdp_pair_queue #(
 
   // Keep the lowest set bit, in groups of four to keep the path short
   function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] bits);
-    logic [15:0] padded;
-    logic [15:0] below;
-    logic [2:0]  group_any;
-    logic [3:0]  group_below;
-    padded = 16'(bits);
-    for (int g = 0; g < 3; g++) begin
-      group_any[g] = |padded[4*g +: 4];
+    logic [LANES-1:0] below;
+    logic             earlier_groups;
+    logic             earlier_in_group;
+    earlier_groups = 1'b0;
+    for (int g = 0; g < LANES; g = g + 4) begin
+      earlier_in_group = 1'b0;
+      for (int k = g; k < g + 4 && k < LANES; k++) begin
+        below[k] = earlier_groups | earlier_in_group;
+        earlier_in_group = earlier_in_group | bits[k];
+      end
+      earlier_groups = earlier_groups | earlier_in_group;
     end
-    group_below[0] = 1'b0;
-    group_below[1] = group_any[0];
-    group_below[2] = group_any[0] | group_any[1];
-    group_below[3] = group_any[0] | group_any[1] | group_any[2];
-    for (int g = 0; g < 4; g++) begin
-      below[4*g] = group_below[g];
-      below[4*g+1] = group_below[g] | padded[4*g];
-      below[4*g+2] = group_below[g] | padded[4*g] | padded[4*g+1];
-      below[4*g+3] = group_below[g] | padded[4*g] | padded[4*g+1] | padded[4*g+2];
-    end
-    return bits & ~below[LANES-1:0];
+    return bits & ~below;
   endfunction
 
+  // Two or more rows hold a pair, or one row holds two, in a tree of four levels
+  function automatic logic two_or_more(input logic [LANES-1:0] any, input logic [LANES-1:0] two);
+    logic [15:0] any_level;
+    logic [15:0] two_level;
+    any_level = 16'(any);
+    two_level = 16'(two);
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        two_level[k] = two_level[2*k] | two_level[2*k+1] | (any_level[2*k] & any_level[2*k+1]);
+        any_level[k] = any_level[2*k] | any_level[2*k+1];
+      end
+    end
+    return two_level[0];
+  endfunction
+
+  // Stored frame
   typedef struct packed {
     logic [PAIRS-1:0]   cc;
     logic [PAIRS-1:0]   x;
@@ -159,7 +169,7 @@ module cdp_pair_queue #(
   // Lowest row wins
   assign row_sel = lowest(row_any);
   assign send_any = |row_any;
-  assign send_multi = |(row_any & ~row_sel) | |(row_sel & row_multi);
+  assign send_multi = two_or_more(row_any, row_multi);
 
   // Record fields of the pick
   always_comb begin

@@ -37,7 +37,8 @@ module cdp_regs #(
   input  logic [15:0]        mem_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5CDC, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE  = {16'h5CDC, 8'h01, 8'(LANES)};
+  localparam int          FOV_WORDS = (PAIRS + 31) / 32;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -71,6 +72,7 @@ module cdp_regs #(
   logic [3:0]  count_lane;
   logic [1:0]  count_kind;
   logic [3:0]  hist_lane;
+  logic [1:0]  fov_word;
   logic        is_lane_cfg;
   logic        is_count;
   logic        is_hist;
@@ -110,6 +112,7 @@ module cdp_regs #(
   logic gclk_fov;
   logic gclk_lane_cfg;
 
+  logic        withdrawn_q;
   logic        mem_req_q;
   logic        mem_write_q;
   logic [8:0]  mem_addr_q;
@@ -143,6 +146,7 @@ module cdp_regs #(
   assign count_lane  = req_addr[5:2];
   assign count_kind  = req_addr[1:0];
   assign hist_lane   = req_addr[8:5];
+  assign fov_word    = req_addr[1:0];
   assign is_lane_cfg = (req_addr[9:4] == 6'h01) && (32'(cfg_lane) < LANES);
   assign is_count    = (req_addr[9:6] == 4'h1) && (32'(count_lane) < LANES) && (count_kind != 2'd3);
   assign is_hist     = req_addr[9] && (32'(hist_lane) < LANES);
@@ -156,24 +160,35 @@ module cdp_regs #(
     mapped     = 1'b1;
     locked     = 1'b0;
     if (is_count) begin
-      case (count_kind)
-        2'd0:    read_value = {16'h0000, events_q[count_lane]};
-        2'd1:    read_value = {16'h0000, extra_q[count_lane]};
-        default: read_value = {16'h0000, lost_q[count_lane]};
-      endcase
+      for (int i = 0; i < LANES; i++) begin
+        if (count_lane == 4'(i)) begin
+          case (count_kind)
+            2'd0:    read_value = {16'h0000, events_q[i]};
+            2'd1:    read_value = {16'h0000, extra_q[i]};
+            default: read_value = {16'h0000, lost_q[i]};
+          endcase
+        end
+      end
     end else if (is_lane_cfg) begin
-      read_value = {25'h0, delay_q[cfg_lane], trim_q[cfg_lane]};
-      locked     = lane_en_q[cfg_lane] && req_write;
+      for (int i = 0; i < LANES; i++) begin
+        if (cfg_lane == 4'(i)) begin
+          read_value = {25'h0, delay_q[i], trim_q[i]};
+          locked     = lane_en_q[i] && req_write;
+        end
+      end
     end else if (!is_hist) begin
       case (req_addr)
         ADDR_ID:          read_value = ID_VALUE;
         ADDR_CTRL:        read_value = {20'h0, ref_lane_q, window_q, 2'b00, hist_en_q, mode_q};
         ADDR_LANE_EN:     read_value = 32'(lane_en_q);
         ADDR_STATUS:      read_value = {29'h0, status_q};
-        ADDR_FOV0:        read_value = fov_words[31:0];
-        ADDR_FOV1:        read_value = fov_words[63:32];
-        ADDR_FOV2:        read_value = fov_words[95:64];
-        ADDR_FOV3:        read_value = fov_words[127:96];
+        ADDR_FOV0,
+        ADDR_FOV1,
+        ADDR_FOV2,
+        ADDR_FOV3: begin
+          read_value = fov_words[32*fov_word +: 32];
+          mapped     = 32'(fov_word) < FOV_WORDS;
+        end
         ADDR_PAIR_DROPS:  read_value = {16'h0000, pair_drops_q};
         ADDR_HIST_MISSED: read_value = {16'h0000, hist_missed_q};
         ADDR_WORD_COUNT:  read_value = {11'h000, dec_word};
@@ -189,10 +204,9 @@ module cdp_regs #(
     we_status      = write_now && (req_addr == ADDR_STATUS);
     we_pair_drops  = write_now && (req_addr == ADDR_PAIR_DROPS);
     we_hist_missed = write_now && (req_addr == ADDR_HIST_MISSED);
-    we_fov[0]      = write_now && (req_addr == ADDR_FOV0);
-    we_fov[1]      = write_now && (req_addr == ADDR_FOV1);
-    we_fov[2]      = write_now && (req_addr == ADDR_FOV2);
-    we_fov[3]      = write_now && (req_addr == ADDR_FOV3);
+    for (int n = 0; n < 4; n++) begin
+      we_fov[n] = write_now && (req_addr == ADDR_FOV0 + 10'(n)) && (n < FOV_WORDS);
+    end
     for (int i = 0; i < LANES; i++) begin
       we_lane_cfg[i] = write_now && is_lane_cfg && (cfg_lane == 4'(i)) && !lane_en_q[i];
       we_events[i]   = write_now && is_count && (count_lane == 4'(i)) && (count_kind == 2'd0);
@@ -206,6 +220,7 @@ module cdp_regs #(
     if (!rst_n) begin
       state_q     <= IDLE;
       ack_q       <= 1'b0;
+      withdrawn_q <= 1'b0;
       mem_req_q   <= 1'b0;
       mem_write_q <= 1'b0;
       mem_addr_q  <= '0;
@@ -219,16 +234,21 @@ module cdp_regs #(
             mem_write_q <= req_write;
             mem_addr_q  <= req_addr[8:0];
             mem_wdata_q <= req_wdata[15:0];
+            withdrawn_q <= 1'b0;
             state_q     <= MEMORY;
           end else if (serve) begin
             ack_q   <= 1'b1;
             state_q <= ACK;
           end
         end
-        // Finish a memory access whose request has already gone without raising the
-        // acknowledge, so that the APB side never takes it for its next request.
+        // Finish a memory access whose request went low on the way without raising
+        // the acknowledge. An APB reset can drop the request, and a later request
+        // must not take this acknowledge.
         MEMORY: begin
-          if (mem_ack && req_sync) begin
+          if (!req_sync) begin
+            withdrawn_q <= 1'b1;
+          end
+          if (mem_ack && req_sync && !withdrawn_q) begin
             ack_q   <= 1'b1;
             state_q <= ACK;
           end else if (mem_ack) begin

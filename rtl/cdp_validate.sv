@@ -139,6 +139,8 @@ module cdp_validate #(
   end
 
   // Look-ahead 1 and 2 registers
+  // At the decision of word a the compare register holds word a + 2, look-ahead 1 word a + 1 and
+  // look-ahead 2 word a, with the partner counts of word a complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look1_cc_q <= '0;

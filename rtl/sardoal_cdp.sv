@@ -1,7 +1,7 @@
 // Sardoal-CDP coincidence processor
 
 module sardoal_cdp #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -104,6 +104,10 @@ module sardoal_cdp #(
   logic               ack_level;
   logic [31:0]        ack_rdata;
   logic               ack_err;
+
+  // Check the lane count
+  // Two histogram banks hold 16 lanes and each buffer serves a lane pair.
+  initial assert ((LANES >= 12) && (LANES <= 16) && (LANES % 2 == 0));
 
   // Synchronize the resets
   cdp_reset_sync u_rst_sync_core (
