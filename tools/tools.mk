@@ -1,0 +1,27 @@
+# Tool commands
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# Synthesis: gatesyn runs the project's script on the RTL list
+# Arguments: top, output folder, threads, file list
+SYNTHESIZE = $(GATESYN) $(CDP_ROOT)/tools/synth.tcl
+
+# Reference of the RTL for the equivalence check, without the scan outputs
+# Arguments: liberty flags, output, sources
+REFERENCE = $(GATESYN) ref --remove-port scan_out
+
+# Cell counts of a netlist
+COUNT_CELLS = $(GATESYN) counts
+
+# Equivalence: eqcheck runs a job file
+EQUIVALENCE = $(EQCHECK) --config
+
+# Place and route: laypnr takes OpenROAD's commands
+PNR = $(OPENROAD_EXE) -no_splash -exit
+
+# Equivalence of a layout netlist with the RTL
+# Arguments: top, RTL file list, netlist, synthesis stages, output folder
+PROVE_EQUIVALENT = $(CDP_ROOT)/tools/eqcheck.sh
+EQUIVALENCE_FILES = $(addprefix $(CDP_ROOT)/tools/,eqcheck.sh eqcheck.yaml remove_port.py)
