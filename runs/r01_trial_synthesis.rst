@@ -1,7 +1,7 @@
 Run 01: trial synthesis and the lane count
 ==========================================
 
-The first complete RTL (commit 5301640) was synthesized at the three even lane counts that the plan allows, with the
+The first complete RTL (commit 4605483) was synthesized at the three even lane counts that the plan allows, with the
 project's synthesis script at the slow corner, registers kept as written, and clocks only (no port budgets). The plan
 sized the block at about 31,000 logic cells and lets this count pick ``LANES``.
 
@@ -42,5 +42,5 @@ merger, which together came out three times the plan's estimate. At 12 lanes the
 planned 31,000, so ``LANES`` is 12: six single buffers, 66 pairs and ten SRAMs.
 
 Each count was made by a copy of the project's synthesis script that sets the parameter ``LANES`` on the RTL, on a
-checkout of commit 5301640, with four threads, in ``build/trial/``. The per-unit estimate of the plan was not corrected unit by unit. The figures above
+checkout of commit 4605483, with four threads, in ``build/trial/``. The per-unit estimate of the plan was not corrected unit by unit. The figures above
 replace it.

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/synth/sardoal_cdp.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
 
@@ -23,6 +23,38 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "capture"
 sdc = ["constraints/sardoal_cdp.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
+
+# Port budgets in the test modes
+# The specification's budgets are for the functional mode; the test modes keep them,
+# and the scan ports get 10 ns at the 40 ns test clocks.
+[[timing.port]]
+name = ["smp_word"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["single_valid", "single_data", "single_ready", "coinc_valid", "coinc_data", "coinc_ready", "trig_vec"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
 
 # Kit SRAMs
 [[macro]]

@@ -1,0 +1,101 @@
+# Sardoal-CDP build
+
+ROOT := $(CURDIR)
+CDP_ROOT := $(ROOT)
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+B := $(abspath $(BUILD))
+STAMPS := $(B)/stamps
+STAGE := $(ROOT)/flow/stage.sh
+TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
+RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC := $(ROOT)/constraints/sardoal_cdp.sdc
+CONFIG := $(ROOT)/flow/config.mk
+RESULTS := $(B)/orfs/results/ihp-sg13g2/sardoal_cdp/base
+FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/,outline.tcl pins.tcl floorplan.tcl tracks.tcl routing_layers.tcl \
+  macros.tcl tapcell.tcl scan_swap.tcl pdn.tcl check_supply.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,post_global_place.tcl read_flops.tcl scan_stitch.tcl place_checks.tcl)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) CDP_BUILD=$(B) \
+  NUM_CORES=$(THREADS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
+export CDP_SDC := $(SDC)
+
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks
+
+# Synthesis
+# The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
+synth:
+	@test -n "$(TOP)" || { echo "synth: no top in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(B)/synth
+	@printf '%s\n' $(addprefix $(B)/synth/source/,$(RTL)) > $(B)/synth/files.new
+	@cmp -s $(B)/synth/files.new $(B)/synth/files.f || mv $(B)/synth/files.new $(B)/synth/files.f
+	@$(STAGE) $(STAMPS)/synth.sha \
+	  "rm -rf $(B)/synth/source && mkdir -p $(B)/synth/source && cp --parents $(RTL) $(B)/synth/source/ && \
+	   cd $(B)/synth && $(SYNTHESIZE) $(TOP) $(B)/synth $(THREADS) $(B)/synth/files.f > synth.log 2>&1 && \
+	   python3 $(ROOT)/flow/size_outline.py $(B)/synth/cell_usage.txt > $(B)/synth/counts.txt && cat $(B)/synth/counts.txt && \
+	   { echo \"synthesis of \$$(date -u +%FT%TZ), RTL at \$$(git -C $(ROOT) describe --always --dirty)\"; cat $(B)/synth/counts.txt; echo; } \
+	   >> $(B)/synth_counts.txt" \
+	  $(RTL) $(B)/synth/files.f $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(SDC) $(ROOT)/flow/size_outline.py
+
+# Floorplan, macros, scan swap and grid
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan.sha \
+	  "mkdir -p $(RESULTS) && cp $(B)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && \
+	   $(ORFS) do-1_synth do-floorplan" \
+	  $(B)/synth/$(TOP).v $(SDC) $(CONFIG) $(FLOOR_SCRIPTS) $(ROOT)/tools/tools.mk
+
+# Placement, scan stitch, exports and the layout picture
+place: floorplan
+	@$(STAGE) $(STAMPS)/place.sha "$(ORFS) do-place" \
+	  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) $(PLACE_SCRIPTS)
+	@$(STAGE) $(STAMPS)/export.sha \
+	  "CDP_OUT=$(B) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/export.tcl RUN_LOG_NAME_STEM=export > $(B)/export.log 2>&1 && \
+	   test -s $(B)/placed.def && test -s $(B)/placed.v && \
+	   python3 $(ROOT)/flow/path_summary.py $(B)/placed_paths.txt 5 > $(B)/placed_worst.md && \
+	   cat $(B)/placed_wns.txt $(B)/placed_worst.md" \
+	  $(RESULTS)/3_place.odb $(ROOT)/flow/export.tcl $(ROOT)/flow/path_summary.py $(SDC)
+	@$(STAGE) $(STAMPS)/picture.sha \
+	  "cd $(B) && QT_QPA_PLATFORM=offscreen CDP_DEF=$(B)/placed.def CDP_IMAGE=$(B)/place.png \
+	   openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(B)/picture.log 2>&1" \
+	  $(B)/placed.def $(ROOT)/flow/picture.tcl
+
+# Flow gates through global placement
+flow-ci: place
+	@$(STAGE) $(STAMPS)/gates.sha \
+	  "rm -f $(B)/gates.result; CDP_OUT=$(B) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/gates.tcl RUN_LOG_NAME_STEM=gates \
+	   > $(B)/gates.log 2>&1; grep -E '^gates' $(B)/gates.log; grep -qx PASS $(B)/gates.result" \
+	  $(RESULTS)/3_place.odb $(SDC) $(ROOT)/flow/gates.tcl
+	@$(MAKE) --no-print-directory -k equivalence early check-floorplan
+
+# Equivalence of the placed netlist with the RTL
+equivalence: place
+	@$(STAGE) $(STAMPS)/equivalence.sha \
+	  "$(PROVE_EQUIVALENT) $(TOP) $(B)/synth/files.f $(B)/placed.v $(B)/synth/stages $(B)/equivalence" \
+	  $(B)/placed.v $(B)/synth/source $(EQUIVALENCE_FILES)
+
+# Sign-off's early checks on the placed layout
+early: place
+	@$(STAGE) $(STAMPS)/early.sha \
+	  "signoff run signoff/sardoal_cdp.toml --early $(B)/placed.def --out $(B)/signoff_early" \
+	  $(B)/placed.def $(SDC) signoff/sardoal_cdp.toml $(DESIGN_JSON)
+
+# Project floorplan check
+check-floorplan: place
+	python3 $(ROOT)/scripts/check_floorplan.py --def $(B)/placed.def --config $(CONFIG) \
+	  --sampler $(ROOT)/views/sige_sampler/sige_sampler.lef
+
+# Checks seen to fail on bad inputs
+test-checks: place
+	CDP_BUILD_DIR=$(B) CDP_TOP=$(TOP) CDP_ORFS="$(ORFS)" CDP_PROVE="$(PROVE_EQUIVALENT)" bash tests/cases/run_cases.sh
+
+# Testbench and lint
+bench:
+	bash tb/run_bench.sh
+
+lint:
+	@echo "lint: no rules yet"; exit 1

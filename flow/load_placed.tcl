@@ -1,0 +1,7 @@
+# Placed design for reports
+
+set results $::env(RESULTS_DIR)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $results/3_place.odb

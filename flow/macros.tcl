@@ -1,0 +1,117 @@
+# Macro placement
+
+source $::env(CDP_FLOW)/outline.tcl
+
+set half $::cdp_half
+set side $::cdp_side
+lassign $::cdp_core left low right high
+
+# Spacing between stacked macros
+# Two macros whose pin edges face each other share a channel of 60 um of rows between their 40 um halos.
+# Two macros back to back stand one halo apart.
+set halo 40.0
+set facing [expr {2 * $halo + 60.0}]
+set backing $halo
+set lane_band 150.0
+
+proc cdp_macro {path master_name} {
+  set inst [$::cdp_block findInst $path]
+  if {$inst eq "NULL"} {
+    error "macros: no instance $path"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne $master_name} {
+    error "macros: $path is $master, not $master_name"
+  }
+  return $inst
+}
+
+# Record buffers by their number, from the generate index or the instance suffix
+proc cdp_record_buffers {master_name} {
+  set found {}
+  foreach inst [$::cdp_block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set path [$inst getName]
+    if {![regexp {^(?:g_buf\\?\[(\d+)\\?\]\.u_single_buf|u_single_buf_(\d+))\.u_sram\.u_macro$} $path -> generated suffixed]} {
+      error "macros: $master_name instance $path is no record buffer"
+    }
+    lappend found [list [expr {$generated ne "" ? $generated : $suffixed}] $inst]
+  }
+  set buffers {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend buffers [lindex $entry 1]
+  }
+  return $buffers
+}
+
+# Place a macro by its lower-left corner, with its pin edge up (MX) or down (R0)
+# Stacks that grow upward round up, so no gap shrinks, and corners round inward.
+proc cdp_put {inst x y pins {round down}} {
+  set master [$inst getMaster]
+  set height [expr {double([$master getHeight]) / $::cdp_dbu}]
+  set x [cdp_snap_down $x 0.48]
+  set y [cdp_snap_$round $y 0.42]
+  if {$pins eq "up"} {
+    $inst setOrient MX
+  } else {
+    $inst setOrient R0
+  }
+  $inst setLocation [cdp_um $x] [cdp_um $y]
+  $inst setPlacementStatus FIRM
+  return [expr {$y + $height}]
+}
+
+set dual RM_IHPSG13_2P_256x32_c2_bm_bist
+set wide RM_IHPSG13_1P_256x64_c2_bm_bist
+set narrow RM_IHPSG13_1P_256x16_c2_bm_bist
+set dual_width 702.83
+set wide_width 784.48
+set narrow_width 236.8
+set single_height 118.78
+
+# Record buffers, the first half on the east side of the south-east arm from the south,
+# the second half on the west side of the north-west arm from the lane band up
+set buffers [cdp_record_buffers $dual]
+set arm [expr {[llength $buffers] / 2}]
+if {[llength $buffers] < 2 || [llength $buffers] % 2} {
+  error "macros: [llength $buffers] record buffers do not split between the arms"
+}
+set pins {up down up down up down up down}
+foreach first [list 0 $arm] x [list [expr {$right - $dual_width}] $left] y [list $low [expr {$half + $lane_band}]] {
+  for {set index 0} {$index < $arm} {incr index} {
+    set inst [lindex $buffers [expr {$first + $index}]]
+    set top [cdp_put $inst $x $y [lindex $pins $index] up]
+    set y [expr {$top + ([lindex $pins $index] eq "up" ? $facing : $backing)}]
+  }
+  if {$top > $high} {
+    error "macros: a record buffer stack ends at $top, above the core"
+  }
+}
+
+# Histogram banks, north-east corner of the north-west arm, facing each other
+set x [expr {$half - $narrow_width}]
+set bank_1 [cdp_macro u_hist.u_bank_1.u_macro $narrow]
+set bank_0 [cdp_macro u_hist.u_bank_0.u_macro $narrow]
+set y [cdp_snap_down [expr {$high - $single_height}] 0.42]
+cdp_put $bank_0 $x $y down
+cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
+
+# Coincidence banks, north-east corner of the bend, facing each other
+set x [expr {$right - $wide_width}]
+set bank_1 [cdp_macro u_pair_buf.u_bank_1.u_macro $wide]
+set bank_0 [cdp_macro u_pair_buf.u_bank_0.u_macro $wide]
+set y [cdp_snap_down [expr {$high - $single_height}] 0.42]
+cdp_put $bank_0 $x $y down
+cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
+
+# Halos and count
+set placed 0
+foreach inst [$::cdp_block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "macros: [$inst getName] has no place in the plan"
+  }
+  $inst setHalo [cdp_um $halo] [cdp_um $halo] [cdp_um $halo] [cdp_um $halo]
+  incr placed
+}
+puts "macros: $placed placed"

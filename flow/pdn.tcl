@@ -1,0 +1,26 @@
+# Power grid
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Block grid
+# The TopMetal1 straps are the block's supply pins and collect the Metal1 rails through via stacks. TopMetal2 belongs to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Memory grid
+# The memories' supply pins run upright on Metal4, VDD! and VSS! over the whole height and VDDARRAY! over the array.
+# Metal5 strap pairs every 30 um cross them all and leave most of Metal5 over the memories to signals.
+define_pdn_grid -name memory -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} \
+  -voltage_domains CORE
+add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -spacing 2.0 -pitch 30.0 -offset 5.0
+add_pdn_connect -grid memory -layers {Metal4 Metal5}
+add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

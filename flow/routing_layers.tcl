@@ -1,0 +1,11 @@
+# Routing layers
+
+# Keep signals at or below Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Derate crowded layers
+# Metal2 carries most cell pins and Metal3 the lane buses, so both keep more spare capacity for the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
