@@ -21,25 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.35, "target_ns": 7.35},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_sardoal_cdp",
-    "files": ["views/sige_sampler/sige_sampler.sv", "tb/cdp_model_pkg.sv", "tb/tb_sardoal_cdp.sv"],
+    "files": [
+      "views/sige_sampler/sige_sampler.sv",
+      "tb/cdp_model_pkg.sv",
+      "tb/tb_sardoal_cdp.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=burst",
+      "+test=overload",
+      "+test=multiple",
+      "+test=disable",
+      "+test=order",
+      "+test=resets",
+      "+test=registers",
+      "+test=histogram",
+      "+test=backpressure",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cdp_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sardoal_cdp.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sardoal_cdp.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
