@@ -2,9 +2,10 @@
 
 package cdp_model_pkg;
 
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int PAIRS = LANES * (LANES - 1) / 2;
   localparam int BUFFERS = LANES / 2;
+  localparam int FOV_WORDS = (PAIRS + 31) / 32;
   localparam int BINS = 32;
   localparam longint COARSE_MOD = 64'd1 << 21;
   localparam int RING = 32;
@@ -30,22 +31,41 @@ package cdp_model_pkg;
 
   // Sampler schedule
 
-  // Pulses per lane in absolute sample indices of the sampler, start inclusive, stop exclusive.
-  longint pulse_start[LANES][$];
-  longint pulse_stop[LANES][$];
+  // Pulses of one lane in absolute sample indices of the sampler, start inclusive, stop exclusive. Each lane's
+  // queues sit in an object of their own, because queues inside an unpacked array lose entries in the simulator.
+  class pulse_list;
+    longint start[$];
+    longint stop[$];
+  endclass
+
+  pulse_list pulses[LANES];
+
+  // Trigger bits owed to one lane: aligned word, and the capture word where the coarse delay is 0 (else -1)
+  class trigger_list;
+    longint aligned[$];
+    longint capture[$];
+  endclass
   longint sampler_last_word = -1;
+
+  function automatic pulse_list lane_pulses(int lane);
+    if (pulses[lane] == null)
+      pulses[lane] = new();
+    return pulses[lane];
+  endfunction
   real sampler_origin_ns = 0.0;
   real sampler_sample_ns = 7.35 / 16.0;
 
   function automatic void sampler_add(int lane, longint start, int width);
-    int pos;
+    pulse_list list;
+    int        pos;
     if (start < 16 * (sampler_last_word + 1))
       report_error($sformatf("sampler: pulse on lane %0d at sample %0d lies in a word already sent", lane, start));
-    pos = pulse_start[lane].size();
-    while (pos > 0 && pulse_start[lane][pos - 1] > start)
+    list = lane_pulses(lane);
+    pos = list.start.size();
+    while (pos > 0 && list.start[pos - 1] > start)
       pos--;
-    pulse_start[lane].insert(pos, start);
-    pulse_stop[lane].insert(pos, start + width);
+    list.start.insert(pos, start);
+    list.stop.insert(pos, start + width);
   endfunction
 
   // Convert a rise time and width in ns to the first and last samples that see the pulse high.
@@ -61,30 +81,25 @@ package cdp_model_pkg;
   endfunction
 
   function automatic logic [15:0] sampler_word(int lane, longint word);
+    pulse_list   list;
     logic [15:0] bits;
-    longint first;
-    longint sample;
+    longint      first;
+    longint      sample;
+    list = lane_pulses(lane);
     first = 16 * word;
     bits = '0;
-    while (pulse_stop[lane].size() > 0 && pulse_stop[lane][0] <= first) begin
-      void'(pulse_start[lane].pop_front());
-      void'(pulse_stop[lane].pop_front());
+    while (list.stop.size() > 0 && list.stop[0] <= first) begin
+      void'(list.start.pop_front());
+      void'(list.stop.pop_front());
     end
-    for (int p = 0; p < pulse_start[lane].size() && pulse_start[lane][p] < first + 16; p++) begin
+    for (int p = 0; p < list.start.size() && list.start[p] < first + 16; p++) begin
       for (int k = 0; k < 16; k++) begin
         sample = first + k;
-        if (sample >= pulse_start[lane][p] && sample < pulse_stop[lane][p])
+        if (sample >= list.start[p] && sample < list.stop[p])
           bits[k] = 1'b1;
       end
     end
     return bits;
-  endfunction
-
-  function automatic void sampler_clear();
-    for (int lane = 0; lane < LANES; lane++) begin
-      pulse_start[lane].delete();
-      pulse_stop[lane].delete();
-    end
   endfunction
 
   // Records
@@ -131,7 +146,8 @@ package cdp_model_pkg;
 
   function automatic bit same_pair(pair_t p, pair_t q);
     return p.lane_a == q.lane_a && p.lane_b == q.lane_b && p.fine_a == q.fine_a && p.fine_b == q.fine_b &&
-           (p.word_a % COARSE_MOD) == (q.word_a % COARSE_MOD) && (p.word_b % COARSE_MOD) == (q.word_b % COARSE_MOD);
+           (p.word_a & (COARSE_MOD - 1)) == (q.word_a & (COARSE_MOD - 1)) &&
+           (p.word_b & (COARSE_MOD - 1)) == (q.word_b & (COARSE_MOD - 1));
   endfunction
 
   // Register offsets
@@ -148,7 +164,7 @@ package cdp_model_pkg;
   localparam bit [11:0] REG_EXTRA = 12'h104;
   localparam bit [11:0] REG_LOST = 12'h108;
   localparam bit [11:0] REG_HIST = 12'h800;
-  localparam bit [31:0] ID_VALUE = 32'h5CDC_0110;
+  localparam bit [31:0] ID_VALUE = {16'h5CDC, 8'h01, 8'(LANES)};
 
   function automatic bit [11:0] hist_address(int lane, int bin);
     return REG_HIST + 12'(4 * (32 * lane + bin));
@@ -193,15 +209,14 @@ package cdp_model_pkg;
 
     // aligned event store and trigger bits
     longint         ring_tag[RING];
-    bit             ring_valid[RING][LANES];
+    bit [LANES-1:0] ring_valid[RING];
     int             ring_fine[RING][LANES];
     bit             ring_opt[RING][LANES];
     int             ring_group[RING][LANES];
     longint         trig_tag[RING];
     bit [LANES-1:0] trig_bits[RING];
     longint         last_word;
-    longint         trig_word[LANES][$];
-    longint         trig_capture[LANES][$];
+    trigger_list    trig_list[LANES];
 
     // expected streams
     single_t exp_single[$];
@@ -228,6 +243,9 @@ package cdp_model_pkg;
     int     trig_expected_count;
 
     function new();
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < LANES; j++)
+          pair_lut[i][j] = (i == j) ? 0 : pair_index(i, j);
       for (int lane = 0; lane < LANES; lane++) begin
         for (int bin = 0; bin < BINS; bin++) begin
           hist_known[lane][bin] = 1'b0;
@@ -275,15 +293,13 @@ package cdp_model_pkg;
         prev_last[lane] = 1'b0;
         optional_lane[lane] = 1'b0;
         optional_group[lane] = 0;
-        trig_word[lane].delete();
-        trig_capture[lane].delete();
+        trig_list[lane] = new();
       end
       for (int s = 0; s < RING; s++) begin
         ring_tag[s] = -1000;
         trig_tag[s] = -1000;
         trig_bits[s] = '0;
-        for (int lane = 0; lane < LANES; lane++)
-          ring_valid[s][lane] = 1'b0;
+        ring_valid[s] = '0;
       end
       last_word = -1;
       exp_single.delete();
@@ -299,7 +315,7 @@ package cdp_model_pkg;
     // Aligned event store
 
     function int slot(longint word);
-      return int'(((word % RING) + RING) % RING);
+      return int'(word) & (RING - 1);
     endfunction
 
     function void claim(longint word);
@@ -307,43 +323,45 @@ package cdp_model_pkg;
       s = slot(word);
       if (ring_tag[s] != word) begin
         ring_tag[s] = word;
-        for (int lane = 0; lane < LANES; lane++)
-          ring_valid[s][lane] = 1'b0;
+        ring_valid[s] = '0;
       end
     endfunction
 
-    function bit has_event(longint word, int lane);
+    // Events of words a - 2 to a + 2, gathered once a decision
+    bit  near_valid[5][LANES];
+    int  near_fine[5][LANES];
+    int  near_count[5][LANES];
+    int  pair_lut[LANES][LANES];
+
+    function bit near_partner(int x, int i, int y, int j);
+      int gap;
+      if (i == j || window == 0 || !near_valid[x][i] || !near_valid[y][j])
+        return 1'b0;
+      gap = (16 * x + near_fine[x][i]) - (16 * y + near_fine[y][j]);
+      if (gap < 0)
+        gap = -gap;
+      return gap < window && fov[pair_lut[i][j]];
+    endfunction
+
+    function void gather(longint a);
       int s;
-      s = slot(word);
-      return ring_tag[s] == word && ring_valid[s][lane];
-    endfunction
-
-    function int fine_of(longint word, int lane);
-      return ring_fine[slot(word)][lane];
-    endfunction
-
-    function bit is_partner(longint x, int i, longint y, int j);
-      longint t;
-      longint u;
-      longint gap;
-      if (i == j || window == 0)
-        return 1'b0;
-      if (!has_event(x, i) || !has_event(y, j))
-        return 1'b0;
-      t = 16 * x + fine_of(x, i);
-      u = 16 * y + fine_of(y, j);
-      gap = (t > u) ? t - u : u - t;
-      return gap < window && fov[pair_index(i, j)];
-    endfunction
-
-    function int partner_count(longint x, int i);
-      int n;
-      n = 0;
-      for (longint y = x - 1; y <= x + 1; y++)
-        for (int j = 0; j < LANES; j++)
-          if (is_partner(x, i, y, j))
-            n++;
-      return n;
+      bit present;
+      for (int x = 0; x < 5; x++) begin
+        s = slot(a - 2 + x);
+        present = ring_tag[s] == a - 2 + x;
+        for (int lane = 0; lane < LANES; lane++) begin
+          near_valid[x][lane] = present && ring_valid[s][lane];
+          near_fine[x][lane] = ring_fine[s][lane];
+          near_count[x][lane] = 0;
+        end
+      end
+      for (int x = 1; x < 4; x++)
+        for (int i = 0; i < LANES; i++)
+          if (near_valid[x][i])
+            for (int y = x - 1; y <= x + 1; y++)
+              for (int j = 0; j < LANES; j++)
+                if (near_partner(x, i, y, j))
+                  near_count[x][i]++;
     endfunction
 
     // Lane front ends: trim, edge detection and coarse delay for the word captured as word w.
@@ -405,37 +423,40 @@ package cdp_model_pkg;
       int      pos;
       int      low;
       int      high;
-      longint  low_word;
-      longint  high_word;
       int      ref_fine;
       longint  ref_time;
       longint  other_time;
       hist_offer_t offer;
 
       bits = '0;
+      s = slot(a);
+      trig_tag[s] = a;
+      trig_bits[s] = '0;
+      if (ring_tag[s] != a || ring_valid[s] == '0)
+        return;
+      gather(a);
       frame = new();
       frame.word = a;
       for (int i = 0; i < LANES; i++) begin
-        if (!has_event(a, i))
+        if (!near_valid[2][i])
           continue;
-        n = partner_count(a, i);
+        n = near_count[2][i];
         if (n == 0)
           cls = 0;
         else if (n >= 2)
           cls = 2;
         else begin
           cls = 1;
-          for (longint y = a - 1; y <= a + 1; y++)
+          for (int y = 1; y <= 3; y++)
             for (int j = 0; j < LANES; j++)
-              if (is_partner(a, i, y, j) && partner_count(y, j) >= 2)
+              if (near_partner(2, i, y, j) && near_count[y][j] >= 2)
                 cls = 2;
         end
         if (mode ? (n >= 1) : (cls == 1)) begin
           bits[i] = 1'b1;
-          trig_word[i].push_back(a);
-          trig_capture[i].push_back(delay[i] == 0 ? a : -1);
+          trig_list[i].aligned.push_back(a);
+          trig_list[i].capture.push_back(delay[i] == 0 ? a : -1);
         end
-        s = slot(a);
         if (ring_opt[s][i] && n > 0)
           report_error($sformatf("model: optional event of lane %0d in word %0d has partners", i, a));
         if (!ring_opt[s][i])
@@ -443,7 +464,7 @@ package cdp_model_pkg;
         rec.lane = i;
         rec.cls = cls;
         rec.word = a;
-        rec.fine = fine_of(a, i);
+        rec.fine = near_fine[2][i];
         rec.optional = ring_opt[s][i];
         rec.group = ring_group[s][i];
         pos = word_singles.size();
@@ -452,40 +473,38 @@ package cdp_model_pkg;
         word_singles.insert(pos, rec);
 
         // pairs whose earlier event lies in word a
-        for (longint y = a; y <= a + 1; y++) begin
+        for (int y = 2; y <= 3; y++) begin
           for (int j = 0; j < LANES; j++) begin
-            if (y == a && j <= i)
+            if (y == 2 && j <= i)
               continue;
-            if (!is_partner(a, i, y, j))
+            if (!near_partner(2, i, y, j))
               continue;
-            mult = (n >= 2) || (partner_count(y, j) >= 2);
+            mult = (n >= 2) || (near_count[y][j] >= 2);
             if (mult && !mode)
               continue;
             low = (i < j) ? i : j;
             high = (i < j) ? j : i;
-            low_word = (i < j) ? a : y;
-            high_word = (i < j) ? y : a;
             pair.lane_a = low;
             pair.lane_b = high;
-            pair.word_a = low_word;
-            pair.fine_a = fine_of(low_word, low);
-            pair.word_b = high_word;
-            pair.fine_b = fine_of(high_word, high);
+            pair.word_a = (i < j) ? a : a - 2 + y;
+            pair.fine_a = (i < j) ? near_fine[2][i] : near_fine[y][j];
+            pair.word_b = (i < j) ? a - 2 + y : a;
+            pair.fine_b = (i < j) ? near_fine[y][j] : near_fine[2][i];
             pair.mult = mult;
             frame.pairs.push_back(pair);
             if (hist_en && !mult && (i == ref_lane || j == ref_lane)) begin
               if (i == ref_lane) begin
-                ref_time = 16 * a + fine_of(a, i);
-                other_time = 16 * y + fine_of(y, j);
+                ref_time = 16 * 2 + near_fine[2][i];
+                other_time = 16 * y + near_fine[y][j];
                 offer.lane = j;
               end
               else begin
-                ref_time = 16 * y + fine_of(y, j);
-                other_time = 16 * a + fine_of(a, i);
+                ref_time = 16 * y + near_fine[y][j];
+                other_time = 16 * 2 + near_fine[2][i];
                 offer.lane = i;
               end
               offer.frame = a;
-              offer.same_word = (y == a);
+              offer.same_word = (y == 2);
               offer.bin = int'(other_time - ref_time) + 16;
               hist_offer(offer);
             end
@@ -501,8 +520,6 @@ package cdp_model_pkg;
         frames_expected++;
         pairs_expected += frame.pairs.size();
       end
-      s = slot(a);
-      trig_tag[s] = a;
       trig_bits[s] = bits;
       if (a >= 0)
         trig_expected_count += $countones(bits);
@@ -597,16 +614,20 @@ package cdp_model_pkg;
       return addr >= REG_LANE_CFG && addr < REG_LANE_CFG + 12'(4 * LANES);
     endfunction
 
+    function bit fov_address(bit [11:0] addr);
+      return addr >= REG_FOV0 && addr < REG_FOV0 + 12'(4 * FOV_WORDS);
+    endfunction
+
     function bit mapped(bit [11:0] address);
       bit [11:0] addr;
       addr = {address[11:2], 2'b00};
-      if (addr <= REG_WORD_COUNT)
+      if (addr < REG_FOV0 || fov_address(addr) || (addr >= REG_PAIR_DROPS && addr <= REG_WORD_COUNT))
         return 1'b1;
       if (lane_cfg_address(addr))
         return 1'b1;
-      if (addr >= 12'h100 && addr < 12'h100 + 12'(16 * LANES))
+      if (addr >= REG_EVENTS && addr < REG_EVENTS + 12'(16 * LANES))
         return addr[3:2] != 2'b11;
-      return addr >= REG_HIST;
+      return addr >= REG_HIST && int'(addr) < int'(REG_HIST) + 4 * BINS * LANES;
     endfunction
 
     function bit [31:0] fov_word(int n);
@@ -636,7 +657,7 @@ package cdp_model_pkg;
         set_lane_en(data[LANES-1:0]);
       else if (addr == REG_STATUS)
         status &= ~data[2:0];
-      else if (addr >= REG_FOV0 && addr < REG_PAIR_DROPS) begin
+      else if (fov_address(addr)) begin
         index = (addr - REG_FOV0) / 4;
         for (int b = 0; b < 32; b++)
           if (32 * index + b < PAIRS)
@@ -693,7 +714,7 @@ package cdp_model_pkg;
         value = 32'(lane_en);
       else if (addr == REG_STATUS)
         value = 32'(status);
-      else if (addr >= REG_FOV0 && addr < REG_PAIR_DROPS)
+      else if (fov_address(addr))
         value = fov_word((addr - REG_FOV0) / 4);
       else if (addr == REG_PAIR_DROPS)
         value = 32'(pair_drops & 16'hFFFF);
@@ -793,7 +814,8 @@ package cdp_model_pkg;
       fine = int'(data[3:0]);
       match = -1;
       foreach (exp_single[k]) begin
-        if (exp_single[k].lane == lane && (exp_single[k].word % COARSE_MOD) == coarse && exp_single[k].fine == fine) begin
+        if (exp_single[k].lane == lane && (exp_single[k].word & (COARSE_MOD - 1)) == coarse &&
+            exp_single[k].fine == fine) begin
           match = k;
           break;
         end

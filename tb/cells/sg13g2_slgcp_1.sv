@@ -1,0 +1,20 @@
+// Scan clock gate, behavioural
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  // latch the enable while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable <= GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -1,0 +1,1694 @@
+// Sardoal-CDP top-level testbench
+
+module tb_sardoal_cdp;
+
+  import cdp_model_pkg::*;
+
+  // block ports
+  logic                clk;
+  logic                rst_n;
+  logic [16*LANES-1:0] smp_word;
+  logic                single_valid;
+  logic [31:0]         single_data;
+  logic                single_ready;
+  logic                coinc_valid;
+  logic [63:0]         coinc_data;
+  logic                coinc_ready;
+  logic [LANES-1:0]    trig_vec;
+  logic                pclk;
+  logic                presetn;
+  logic [11:0]         paddr;
+  logic                psel;
+  logic                penable;
+  logic                pwrite;
+  logic [31:0]         pwdata;
+  logic [31:0]         prdata;
+  logic                pready;
+  logic                pslverr;
+  logic                scan_en;
+  logic                test_mode;
+  logic [7:0]          scan_in;
+  logic [7:0]          scan_out;
+
+  sige_sampler u_sampler (
+    .clk      (clk),
+    .smp_word (smp_word)
+  );
+
+  sardoal_cdp dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .smp_word     (smp_word),
+    .single_valid (single_valid),
+    .single_data  (single_data),
+    .single_ready (single_ready),
+    .coinc_valid  (coinc_valid),
+    .coinc_data   (coinc_data),
+    .coinc_ready  (coinc_ready),
+    .trig_vec     (trig_vec),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .paddr        (paddr),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  localparam real PCLK_HALF_NS = 10.0;
+  localparam int  TOP_LANE = LANES - 1;
+  localparam bit [11:0] TOP_CFG = REG_LANE_CFG + 12'(4 * TOP_LANE);
+  localparam bit [LANES-1:0] ALL_LANES = '1;
+  localparam bit [LANES-1:0] BELOW_TOP = ALL_LANES >> 1;
+  localparam int  ERROR_LIMIT = 20;
+
+  // Traffic kinds of the background generator
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_STEADY = 1;
+  localparam int TRAFFIC_MIXED = 2;
+
+  cdp_model    model;
+  string       test_name;
+  longint      seed;
+  bit [63:0]   rng_state;
+  longint      edge_count;
+  longint      k0;
+  bit          core_live;
+  bit          core_in_reset;
+  bit          judge;
+  bit          apb_reset_held;
+  int          single_ready_pct;
+  int          coinc_ready_pct;
+  bit          single_wait;
+  logic [31:0] single_hold;
+  bit          coinc_wait;
+  logic [63:0] coinc_hold;
+  longint      single_moves;
+  longint      coinc_moves;
+  longint      coinc_last_edge;
+  longint      idle_cycles;
+  int          latency_max;
+  longint      latency_count;
+  longint      last_stop[LANES];
+  longint      last_pulse_word;
+  int          traffic_kind;
+  int          recent_lane[2];
+  int          traffic_percent;
+  int          traffic_group_max;
+  int          traffic_extra_percent;
+  int          single_limit;
+  int          pair_limit;
+  int          apb_transfers;
+  longint      deadline_ns;
+  bit          finished;
+
+  // Random numbers
+
+  function automatic int unsigned random32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // Progress and verdict
+
+  function automatic void phase(string text);
+    $display("[%0t] %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endfunction
+
+  // Clocks and watchdog
+
+  task automatic run_pclk(real offset_ns);
+    pclk = 1'b0;
+    #(offset_ns);
+    forever begin
+      #(PCLK_HALF_NS);
+      pclk = ~pclk;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    forever begin
+      #10000;
+      if ($time > deadline_ns) begin
+        report_error($sformatf("watchdog: run still going at %0t", $time));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Word clock: count edges and feed the model the word each edge captures
+
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    if (core_live && edge_count == k0 - 1)
+      core_in_reset = 1'b0;
+    if (core_live && edge_count >= k0)
+      model.step(edge_count - k0, smp_word);
+  end
+
+  function automatic longint now_word();
+    return edge_count - k0;
+  endfunction
+
+  // Output checks, half a cycle after each rising edge
+
+  function automatic void check_trigger();
+    bit [LANES-1:0] expected;
+    longint         aligned;
+    trigger_list    list;
+    aligned = edge_count - k0 - 6;
+    expected = core_live ? model.trig_for(aligned) : '0;
+    if (trig_vec !== expected)
+      report_error($sformatf("trig_vec %04h, expected %04h (aligned word %0d)", trig_vec, expected, aligned));
+    // trigger latency of events at coarse delay 0, from the pin register to the trigger bit
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (trig_vec[lane] !== 1'b1 || !core_live)
+        continue;
+      list = model.trig_list[lane];
+      while (list.aligned.size() > 0 && list.aligned[0] < aligned - 8) begin
+        void'(list.aligned.pop_front());
+        void'(list.capture.pop_front());
+      end
+      if (list.aligned.size() > 0) begin
+        if (list.capture[0] >= 0) begin
+          latency_count++;
+          if (edge_count - (k0 + list.capture[0]) > latency_max)
+            latency_max = int'(edge_count - (k0 + list.capture[0]));
+        end
+        void'(list.aligned.pop_front());
+        void'(list.capture.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void check_streams();
+    if ($isunknown({single_valid, coinc_valid, trig_vec}))
+      report_error($sformatf("unknown control output: single_valid %b coinc_valid %b trig_vec %b", single_valid,
+                             coinc_valid, trig_vec));
+    if (core_in_reset && (single_valid !== 1'b0 || coinc_valid !== 1'b0))
+      report_error("record valid high while the core is in reset");
+
+    // ready for the coming edge
+    single_ready = (single_ready_pct >= 100) || (single_ready_pct > 0 && chance(single_ready_pct));
+    coinc_ready = (coinc_ready_pct >= 100) || (coinc_ready_pct > 0 && chance(coinc_ready_pct));
+
+    // single record port
+    if (single_wait && (single_valid !== 1'b1 || single_data !== single_hold))
+      report_error($sformatf("single record %08h withdrawn or changed before it moved (valid %b data %08h)",
+                             single_hold, single_valid, single_data));
+    if (single_valid === 1'b1 && $isunknown(single_data))
+      report_error($sformatf("single_data unknown while valid: %08h", single_data));
+    if (single_valid === 1'b1 && single_ready) begin
+      model.accept_single(single_data);
+      single_moves++;
+      single_wait = 1'b0;
+    end
+    else begin
+      single_wait = (single_valid === 1'b1);
+      single_hold = single_data;
+    end
+
+    // coincidence record port
+    if (coinc_wait && (coinc_valid !== 1'b1 || coinc_data !== coinc_hold))
+      report_error($sformatf("coincidence record %016h withdrawn or changed before it moved (valid %b data %016h)",
+                             coinc_hold, coinc_valid, coinc_data));
+    if (coinc_valid === 1'b1 && $isunknown(coinc_data))
+      report_error($sformatf("coinc_data unknown while valid: %016h", coinc_data));
+    if (coinc_valid === 1'b1 && coinc_ready) begin
+      model.accept_coinc(coinc_data);
+      coinc_moves++;
+      coinc_last_edge = edge_count + 1;
+      coinc_wait = 1'b0;
+    end
+    else begin
+      coinc_wait = (coinc_valid === 1'b1);
+      coinc_hold = coinc_data;
+    end
+    if (single_valid === 1'b1 || coinc_valid === 1'b1)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+  endfunction
+
+  always @(negedge clk) begin
+    if (judge) begin
+      check_trigger();
+      check_streams();
+      if (traffic_kind != TRAFFIC_OFF && core_live && !core_in_reset)
+        traffic_step();
+    end
+    if (error_count > ERROR_LIMIT)
+      finish_run();
+  end
+
+  // APB monitor: responses stay low while the APB domain is in reset
+  always @(negedge pclk) begin
+    if (judge) begin
+      if (apb_reset_held && (pready !== 1'b0 || pslverr !== 1'b0))
+        report_error($sformatf("pready %b pslverr %b while the APB domain is in reset", pready, pslverr));
+      if (!apb_reset_held && $isunknown({pready, pslverr}))
+        report_error($sformatf("unknown APB response: pready %b pslverr %b", pready, pslverr));
+    end
+  end
+
+  // Pulse scheduling
+
+  // Schedule a pulse that rises at raw sample k of captured word w; false where it would merge with the last one.
+  function automatic bit pulse_raw(int lane, longint w, int k, int width);
+    longint start;
+    start = 16 * (k0 - 1 + w) + k;
+    if (start <= last_stop[lane] || start < 16 * (sampler_last_word + 2))
+      return 1'b0;
+    sampler_add(lane, start, width);
+    last_stop[lane] = start + width;
+    if (k0 - 1 + w + 1 > last_pulse_word)
+      last_pulse_word = k0 - 1 + w + 1;
+    return 1'b1;
+  endfunction
+
+  // Schedule an event at aligned time t under the lane's present trim and delay.
+  function automatic bit event_at(int lane, longint t, int width = 2);
+    longint aligned;
+    int     fine;
+    aligned = t >>> 4;
+    fine = int'(t & 15);
+    return pulse_raw(lane, aligned - model.delay[lane], fine - model.trim[lane], width);
+  endfunction
+
+  function automatic void must_event(int lane, longint t, int width = 2);
+    if (!event_at(lane, t, width))
+      report_error($sformatf("bench: could not schedule lane %0d at time %0d", lane, t));
+  endfunction
+
+  // Several rising transitions in one raw word: the first is the event, the rest are extras.
+  function automatic bit burst_raw(int lane, longint w, int first, int count);
+    bit ok;
+    ok = pulse_raw(lane, w, first, 1);
+    for (int n = 1; n < count && ok; n++)
+      void'(pulse_raw(lane, w, first + 2 * n, 1));
+    return ok;
+  endfunction
+
+  function automatic bit room_for(int lane);
+    return model.outstanding_singles(lane / 2) < single_limit && model.outstanding_pairs() < pair_limit;
+  endfunction
+
+  // Background traffic, one step a word
+  function automatic void traffic_step();
+    int     lane;
+    int     lanes[$];
+    int     count;
+    longint base;
+    int     spread;
+    if (model.lane_en == '0)
+      return;
+    if (traffic_kind == TRAFFIC_STEADY) begin
+      // a lane fired in one of the last two words could land twice in one trimmed word
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        lane = random_range(0, LANES - 1);
+        if (!model.lane_en[lane] || lane == recent_lane[0] || lane == recent_lane[1])
+          continue;
+        if (pulse_raw(lane, now_word() + 4, random_range(0, 15), random_range(1, 3)))
+          break;
+      end
+      recent_lane[1] = recent_lane[0];
+      recent_lane[0] = lane;
+      return;
+    end
+    if (!chance(traffic_percent))
+      return;
+    count = random_range(1, traffic_group_max);
+    spread = (model.window > 1) ? model.window + 2 : 3;
+    base = 16 * (now_word() + 12) + random_range(0, 15);
+    for (int n = 0; n < count; n++) begin
+      lane = random_range(0, LANES - 1);
+      if (!model.lane_en[lane] || !room_for(lane))
+        continue;
+      if (chance(traffic_extra_percent))
+        void'(burst_raw(lane, base / 16 - model.delay[lane], random_range(0, 9), random_range(2, 3)));
+      else
+        void'(event_at(lane, base + random_range(-spread, spread), random_range(1, 3)));
+    end
+  endfunction
+
+  // APB master
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit err, output int cycles);
+    @(posedge pclk);
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : random32();
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    cycles = 2;
+    forever begin
+      @(negedge pclk);
+      if (pready === 1'b1)
+        break;
+      cycles++;
+      if (cycles > 200) begin
+        report_error($sformatf("APB %s of %03h never completed", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = prdata;
+    err = pslverr;
+    if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
+      report_error($sformatf("APB %s of %03h: unknown response pslverr %b prdata %08h", write ? "write" : "read",
+                             addr, pslverr, prdata));
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_transfers++;
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit        err;
+    bit        expected;
+    int        cycles;
+    apb_access(1'b1, addr, data, unused, err, cycles);
+    expected = model.write(addr, data);
+    if (err !== expected)
+      report_error($sformatf("APB write %03h = %08h: pslverr %b, expected %b", addr, data, err, expected));
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data);
+    bit        err;
+    bit        expected_err;
+    bit [31:0] expected;
+    bit [31:0] high;
+    int        cycles;
+    longint    first_edge;
+    longint    last_edge;
+    longint    low_count;
+    longint    high_count;
+    longint    value;
+    read_kind_t kind;
+    first_edge = edge_count;
+    apb_access(1'b0, addr, 32'h0, data, err, cycles);
+    last_edge = edge_count;
+    kind = model.read(addr, expected, high, expected_err);
+    if (err !== expected_err) begin
+      report_error($sformatf("APB read %03h: pslverr %b, expected %b", addr, err, expected_err));
+      return;
+    end
+    if (expected_err) begin
+      if (data !== 32'h0)
+        report_error($sformatf("APB read of unmapped %03h returned %08h", addr, data));
+      return;
+    end
+    case (kind)
+      READ_EXACT:
+        if (data !== expected)
+          report_error($sformatf("APB read %03h: %08h, expected %08h", addr, data, expected));
+      READ_RANGE: begin
+        if (data < expected || data > high)
+          report_error($sformatf("APB read %03h: %08h, expected %08h to %08h", addr, data, expected, high));
+        model.settle(addr, data);
+      end
+      READ_ANY:
+        model.learn_bin(addr, data[15:0]);
+      default: begin
+        // the count of the decision stage is word edge - k0 - 5 at some edge of the access
+        if (data[31:21] != 0)
+          report_error($sformatf("WORD_COUNT %08h has bits above 20", data));
+        if (core_live && first_edge - k0 > 16) begin
+          low_count = first_edge - k0 - 8;
+          high_count = last_edge - k0 - 2;
+          value = longint'(data[20:0]);
+          if (((value - low_count) % COARSE_MOD + COARSE_MOD) % COARSE_MOD > high_count - low_count)
+            report_error($sformatf("WORD_COUNT %0d outside %0d to %0d", value, low_count % COARSE_MOD,
+                                   high_count % COARSE_MOD));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic apb_check(input bit [11:0] addr);
+    bit [31:0] data;
+    apb_read(addr, data);
+  endtask
+
+  // Resets
+
+  function automatic void core_reset_asserted();
+    model.core_reset();
+    core_live = 1'b0;
+    core_in_reset = 1'b1;
+    single_wait = 1'b0;
+    coinc_wait = 1'b0;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    core_reset_asserted();
+  endtask
+
+  // Release between two rising edges, so word 0 is captured at the third edge after it.
+  task automatic release_core_reset();
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    k0 = edge_count + 3;
+    core_live = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    @(posedge pclk);
+    #2;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_reset_held = 1'b1;
+  endtask
+
+  task automatic release_apb_reset();
+    @(negedge pclk);
+    apb_reset_held = 1'b0;
+    #1;
+    presetn = 1'b1;
+    apb_transfers = 0;
+  endtask
+
+  task automatic reset_both();
+    traffic_kind = TRAFFIC_OFF;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_asserted();
+    repeat (2) @(posedge pclk);
+    #1;
+    apb_reset_held = 1'b1;
+    repeat (3) @(posedge pclk);
+    judge = 1'b1;
+    release_core_reset();
+    release_apb_reset();
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // Configuration helpers, used while the lanes concerned are quiet
+
+  task automatic wait_words(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic set_ctrl(bit mode, int window, bit hist_en = 1'b0, int ref_lane = 0);
+    apb_write(REG_CTRL, {20'h0, 4'(ref_lane), 4'(window), 2'b00, hist_en, mode});
+  endtask
+
+  task automatic setup_lanes(bit [LANES-1:0] enable, int trims[LANES], int delays[LANES]);
+    apb_write(REG_LANE_EN, 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(REG_LANE_CFG + 12'(4 * lane), {25'h0, 3'(delays[lane]), 4'(trims[lane])});
+    apb_write(REG_LANE_EN, 32'(enable));
+    wait_words(20);
+  endtask
+
+  task automatic setup_random_lanes(bit [LANES-1:0] enable, int max_delay, int zero_delay_lanes = 0);
+    int trims[LANES];
+    int delays[LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      trims[lane] = random_range(0, 15);
+      delays[lane] = (lane < zero_delay_lanes) ? 0 : random_range(0, max_delay);
+    end
+    setup_lanes(enable, trims, delays);
+  endtask
+
+  task automatic setup_plain_lanes(bit [LANES-1:0] enable);
+    int zeros[LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      zeros[lane] = 0;
+    setup_lanes(enable, zeros, zeros);
+  endtask
+
+  // Stop traffic and let both ports drain, then count whatever never came as lost.
+  task automatic drain(int limit = 6000);
+    int saved_single;
+    int saved_coinc;
+    traffic_kind = TRAFFIC_OFF;
+    saved_single = single_ready_pct;
+    saved_coinc = coinc_ready_pct;
+    single_ready_pct = 100;
+    coinc_ready_pct = 100;
+    while (sampler_last_word < last_pulse_word + 12)
+      @(negedge clk);
+    for (int n = 0; n < limit; n++) begin
+      @(negedge clk);
+      if (model.exp_single.size() == 0 && model.exp_frame.size() == 0 && model.open_frame == null && idle_cycles > 20)
+        break;
+      if (idle_cycles > 400)
+        break;
+    end
+    wait_words(10);
+    model.flush();
+    single_ready_pct = saved_single;
+    coinc_ready_pct = saved_coinc;
+  endtask
+
+  task automatic check_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_check(REG_EVENTS + 12'(16 * lane));
+      apb_check(REG_EXTRA + 12'(16 * lane));
+      apb_check(REG_LOST + 12'(16 * lane));
+    end
+    apb_check(REG_PAIR_DROPS);
+    apb_check(REG_HIST_MISSED);
+    apb_check(REG_STATUS);
+    apb_check(REG_WORD_COUNT);
+  endtask
+
+  task automatic check_config();
+    apb_check(REG_ID);
+    apb_check(REG_CTRL);
+    apb_check(REG_LANE_EN);
+    for (int n = 0; n < FOV_WORDS; n++)
+      apb_check(REG_FOV0 + 12'(4 * n));
+    for (int lane = 0; lane < LANES; lane++)
+      apb_check(REG_LANE_CFG + 12'(4 * lane));
+  endtask
+
+  task automatic clear_counters();
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_write(REG_EVENTS + 12'(16 * lane), 32'h0);
+      apb_write(REG_EXTRA + 12'(16 * lane), 32'h0);
+      apb_write(REG_LOST + 12'(16 * lane), 32'h0);
+    end
+    apb_write(REG_PAIR_DROPS, 32'h0);
+    apb_write(REG_HIST_MISSED, 32'h0);
+    apb_write(REG_STATUS, 32'h7);
+  endtask
+
+  task automatic clear_bins(int lane);
+    for (int bin = 0; bin < BINS; bin++)
+      apb_write(hist_address(lane, bin), 32'h0);
+  endtask
+
+  task automatic check_bins(int lane);
+    for (int bin = 0; bin < BINS; bin++)
+      apb_check(hist_address(lane, bin));
+  endtask
+
+  // Workload: one event a word, then a coincidence backlog
+
+  task automatic test_workload();
+    longint moves;
+    longint first_edge;
+    real    single_rate;
+    real    coinc_rate;
+    int     lanes[$];
+    int     lane;
+    longint base;
+    longint start_cycles;
+
+    start_cycles = edge_count;
+    phase("segment 1: reject mode, one event a word");
+    setup_random_lanes('1, 7, 4);
+    set_ctrl(1'b0, random_range(4, 15));
+    wait_words(20);
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(400);
+    moves = single_moves;
+    first_edge = edge_count;
+    wait_words(10000);
+    single_rate = real'(single_moves - moves) / real'(edge_count - first_edge);
+    phase($sformatf("single records %0d in %0d cycles", single_moves - moves, edge_count - first_edge));
+    traffic_kind = TRAFFIC_OFF;
+    wait_words(60);
+
+    phase("segment 2: flag mode, new trims, delays and window");
+    setup_random_lanes('1, 7, 4);
+    set_ctrl(1'b1, random_range(1, 15));
+    wait_words(20);
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(5000);
+    traffic_kind = TRAFFIC_OFF;
+    wait_words(60);
+
+    phase("segment 3: coincidence backlog with coinc_ready low");
+    setup_plain_lanes('1);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+    coinc_ready_pct = 0;
+    for (int group = 0; group < 30; group++) begin
+      base = 16 * (now_word() + 6) + random_range(0, 15);
+      lanes.delete();
+      while (lanes.size() < 6) begin
+        lane = random_range(0, LANES - 1);
+        if (!(lane inside {lanes}))
+          lanes.push_back(lane);
+      end
+      foreach (lanes[n])
+        must_event(lanes[n], base, 2);
+      wait_words(4);
+    end
+    wait_words(40);
+    phase($sformatf("backlog of %0d coincidence records, releasing coinc_ready", model.outstanding_pairs()));
+    @(posedge clk);
+    #1;
+    coinc_ready_pct = 100;
+    moves = coinc_moves;
+    first_edge = edge_count + 1;
+    while (model.outstanding_pairs() > 0 && edge_count - first_edge < 4000)
+      @(negedge clk);
+    coinc_rate = real'(coinc_moves - moves) / real'(coinc_last_edge - first_edge + 1);
+    phase($sformatf("coincidence records %0d in %0d cycles", coinc_moves - moves, coinc_last_edge - first_edge + 1));
+
+    drain();
+    check_counters();
+    check_config();
+    if (single_rate < 0.99)
+      report_error($sformatf("single record rate %0.4f with one event a word offered", single_rate));
+    if (coinc_rate < 0.99)
+      report_error($sformatf("coincidence record rate %0.4f with a backlog waiting", coinc_rate));
+    if (latency_count == 0)
+      report_error("no trigger at coarse delay 0 was seen");
+    $display("FIGURE single_rate %0.4f", single_rate);
+    $display("FIGURE coinc_rate %0.4f", coinc_rate);
+    $display("FIGURE dropped %0d", model.singles_dropped + model.pairs_dropped);
+    $display("FIGURE trigger_latency %0d", latency_max);
+    $display("FIGURE cycles %0d", edge_count - start_cycles);
+  endtask
+
+  // R1: the chain of three events with W = 12
+
+  task automatic chain_case(bit mode, int delays[LANES], int trims[LANES], bit reversed);
+    longint n;
+    int     first;
+    int     last;
+    setup_lanes(LANES'(7), trims, delays);
+    set_ctrl(mode, 12);
+    wait_words(20);
+    first = reversed ? 2 : 0;
+    last = reversed ? 0 : 2;
+    n = now_word() + 12;
+    must_event(first, 16 * n + 14);
+    must_event(1, 16 * n + 25);
+    must_event(last, 16 * n + 36);
+    wait_words(20);
+    n = now_word() + 12;
+    must_event(first, 16 * n + 14);
+    must_event(1, 16 * n + 25);
+    wait_words(20);
+    n = now_word() + 12;
+    must_event(1, 16 * n + 25);
+    must_event(last, 16 * n + 36);
+    wait_words(30);
+  endtask
+
+  task automatic test_chain();
+    int delays[LANES];
+    int trims[LANES];
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        if (mode == 0)
+          phase($sformatf("reject mode, chain variant %0d", variant));
+        else
+          phase($sformatf("flag mode, chain variant %0d", variant));
+        for (int lane = 0; lane < LANES; lane++) begin
+          delays[lane] = 0;
+          trims[lane] = 0;
+        end
+        case (variant)
+          1: begin
+            delays[0] = 7;
+            delays[1] = 3;
+            trims[2] = 5;
+          end
+          2: begin
+            delays[1] = 7;
+            delays[2] = 2;
+            trims[0] = 15;
+            trims[1] = 9;
+          end
+          default:
+            for (int lane = 0; lane < 3; lane++) begin
+              delays[lane] = (variant == 0) ? 0 : random_range(0, 7);
+              trims[lane] = (variant == 0) ? 0 : random_range(0, 15);
+            end
+        endcase
+        chain_case(mode[0], delays, trims, variant == 4);
+      end
+    end
+    phase("window 11: the same chain has no partners");
+    set_ctrl(1'b0, 11);
+    wait_words(20);
+    begin
+      longint n;
+      n = now_word() + 12;
+      must_event(0, 16 * n + 14);
+      must_event(1, 16 * n + 25);
+      must_event(2, 16 * n + 36);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // R4: bursts inside the envelope
+
+  task automatic test_burst();
+    longint a;
+    phase("all lanes for 8 words, no partners");
+    setup_random_lanes('1, 0);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    a = now_word() + 6;
+    for (longint w = a; w < a + 8; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        must_event(lane, 16 * w + random_range(1, 15), 1);
+    drain();
+    phase("lanes 0 and 1 for 64 words");
+    a = now_word() + 6;
+    for (longint w = a; w < a + 64; w++) begin
+      must_event(0, 16 * w + random_range(1, 15), 1);
+      must_event(1, 16 * w + random_range(1, 15), 1);
+    end
+    drain();
+    phase("the top lane pair for 64 words with delay 5");
+    begin
+      int trims[LANES];
+      int delays[LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        trims[lane] = random_range(0, 15);
+        delays[lane] = 5;
+      end
+      setup_lanes('1, trims, delays);
+    end
+    a = now_word() + 12;
+    for (longint w = a; w < a + 64; w++) begin
+      must_event(TOP_LANE - 1, 16 * w + random_range(1, 15), 1);
+      must_event(TOP_LANE, 16 * w + random_range(1, 15), 1);
+    end
+    drain();
+    phase("all lanes for 8 words, lane pairs coincident, window 1");
+    set_ctrl(1'b0, 1);
+    wait_words(20);
+    a = now_word() + 12;
+    for (longint w = a; w < a + 8; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        must_event(lane, 16 * w + 2 * (lane / 2), 1);
+    drain();
+    check_counters();
+    if (model.singles_dropped != 0)
+      report_error("records lost inside the envelope");
+  endtask
+
+  // R5: beyond the envelope, LOST counts and tags
+
+  task automatic test_overload();
+    longint a;
+    longint dropped_before;
+    phase("lanes 0 and 1 every word for 400 words with single_ready low");
+    setup_random_lanes('1, 0);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    model.allow_single_drop = 1'b1;
+    single_ready_pct = 0;
+    a = now_word() + 6;
+    for (longint w = a; w < a + 400; w++) begin
+      must_event(0, 16 * w + random_range(0, 7), 1);
+      must_event(1, 16 * w + random_range(8, 15), 1);
+      if (w % 8 == 0)
+        must_event(4, 16 * w + random_range(0, 15), 1);
+    end
+    while (now_word() < a + 420)
+      @(negedge clk);
+    phase("releasing single_ready");
+    single_ready_pct = 100;
+    drain();
+    phase($sformatf("%0d single records dropped", model.singles_dropped));
+    if (model.lost[0] + model.lost[1] == 0)
+      report_error("800 records into one 256-record buffer with single_ready low lost none");
+    if (model.lost[4] != 0)
+      report_error("records of lane 4 were lost although its buffer stayed almost empty");
+    check_counters();
+
+    phase("STATUS.SLOST is write-one-to-clear");
+    apb_write(REG_STATUS, 32'h5);
+    apb_check(REG_STATUS);
+    apb_write(REG_STATUS, 32'h2);
+    apb_check(REG_STATUS);
+    apb_write(REG_LOST, 32'hFFFF_FFFF);
+    apb_check(REG_LOST);
+    apb_check(REG_LOST + 12'h010);
+
+    phase("all lanes every word for 48 words with single_ready random");
+    dropped_before = model.singles_dropped;
+    single_ready_pct = 30;
+    a = now_word() + 6;
+    for (longint w = a; w < a + 48; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        must_event(lane, 16 * w + random_range(1, 15), 1);
+    while (now_word() < a + 200)
+      @(negedge clk);
+    drain();
+    phase($sformatf("%0d more single records dropped", model.singles_dropped - dropped_before));
+    check_counters();
+
+    phase("traffic inside the envelope again, no loss");
+    model.allow_single_drop = 1'b0;
+    single_ready_pct = 100;
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(1000);
+    drain();
+    check_counters();
+  endtask
+
+  // R6: a 16-fold multiple and back-to-back multiples
+
+  task automatic all_lanes_at(longint t);
+    for (int lane = 0; lane < LANES; lane++)
+      must_event(lane, t, 1);
+  endtask
+
+  task automatic test_multiple();
+    int     spread_lanes[4] = '{0, 3, 7, 11};
+    longint a;
+    longint first_word;
+    int     kept_before;
+    phase($sformatf("one %0d-fold multiple in flag mode", LANES));
+    setup_random_lanes('1, 7);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+    a = now_word() + 12;
+    all_lanes_at(16 * a + random_range(0, 15));
+    drain();
+
+    phase($sformatf("one %0d-fold multiple in reject mode: no records, no trigger", LANES));
+    set_ctrl(1'b0, 15);
+    wait_words(20);
+    a = now_word() + 12;
+    all_lanes_at(16 * a + random_range(0, 15));
+    drain();
+
+    phase("lanes 0, 3, 7 and 11 every fourth word, flag mode");
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+    for (int group = 0; group < 40; group++) begin
+      a = now_word() + 12;
+      foreach (spread_lanes[n])
+        must_event(spread_lanes[n], 16 * a + random_range(4, 8), 1);
+      wait_words(4);
+    end
+    drain();
+    check_counters();
+
+    phase("full multiples in 4 consecutive words");
+    model.allow_frame_drop = 1'b1;
+    a = now_word() + 12;
+    first_word = a;
+    for (longint w = a; w < a + 4; w++)
+      all_lanes_at(16 * w + random_range(1, 15));
+    drain();
+    if (!model.kept_word.exists(first_word))
+      report_error("the first full multiple's frame, arriving at an empty queue, was dropped");
+    phase($sformatf("%0d frames dropped so far", model.frames_dropped));
+    check_counters();
+
+    phase("three bursts of 10 full multiples with coinc_ready low");
+    coinc_ready_pct = 0;
+    for (int burst = 0; burst < 3; burst++) begin
+      a = now_word() + 12;
+      for (longint w = a; w < a + 10; w++)
+        all_lanes_at(16 * w + random_range(1, 15));
+      wait_words(200);
+    end
+    coinc_ready_pct = 100;
+    drain();
+    phase($sformatf("%0d frames dropped so far", model.frames_dropped));
+    if (model.frames_dropped == 0)
+      report_error($sformatf("%0d pairs with coinc_ready low and no frame dropped", 30 * PAIRS));
+    check_counters();
+
+    phase("STATUS.PLOST is write-one-to-clear, PAIR_DROPS clears on write");
+    apb_write(REG_STATUS, 32'h3);
+    apb_check(REG_STATUS);
+    apb_write(REG_STATUS, 32'h4);
+    apb_check(REG_STATUS);
+    apb_write(REG_PAIR_DROPS, 32'h0);
+    apb_check(REG_PAIR_DROPS);
+
+    phase("multiples with coinc_ready random after the drops");
+    model.allow_frame_drop = 1'b0;
+    coinc_ready_pct = 60;
+    for (int group = 0; group < 10; group++) begin
+      a = now_word() + 12;
+      all_lanes_at(16 * a + random_range(0, 15));
+      wait_words(300);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // R7: a lane disabled with events in its coarse delay
+
+  task automatic disable_case(int lane, int group);
+    longint start;
+    longint done;
+    int     trims[LANES];
+    int     delays[LANES];
+    for (int other = 0; other < LANES; other++) begin
+      trims[other] = random_range(0, 15);
+      delays[other] = random_range(0, 3);
+    end
+    delays[lane] = 7;
+    setup_lanes('1, trims, delays);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+
+    phase($sformatf("lane %0d with delay 7: normal traffic", lane));
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(300);
+    traffic_kind = TRAFFIC_OFF;
+    wait_words(30);
+
+    phase($sformatf("lane %0d fires every word while it is disabled", lane));
+    model.set_optional(lane, 1'b1, group);
+    start = now_word() + 4;
+    for (longint w = start; w < start + 40; w++)
+      void'(pulse_raw(lane, w, 5, 1));
+    wait_words(10);
+    apb_write(REG_LANE_EN, 32'(ALL_LANES & ~(ALL_LANES'(1) << lane)));
+    done = now_word();
+    model.set_optional(lane, 1'b0, 0);
+    if (done > start + 38)
+      report_error("bench: the disable ended after the burst; lengthen it");
+
+    phase("traffic on the other lanes near the stale events");
+    wait_words(12);
+    traffic_kind = TRAFFIC_STEADY;
+    while (now_word() < start + 60)
+      @(negedge clk);
+    traffic_kind = TRAFFIC_OFF;
+    // fire the other lanes at the burst's fine time, where a frozen event would pair
+    for (int n = 0; n < 40; n++) begin
+      longint a;
+      int     other;
+      a = now_word() + 8;
+      other = random_range(0, LANES - 1);
+      if (other != lane)
+        void'(event_at(other, 16 * a + (5 + trims[lane]) % 16, 1));
+      wait_words(3);
+    end
+    wait_words(30);
+
+    phase($sformatf("lane %0d enabled again after a new trim and delay", lane));
+    apb_write(REG_LANE_CFG + 12'(4 * lane), {25'h0, 3'(random_range(0, 7)), 4'(random_range(0, 15))});
+    wait_words(20);
+    apb_write(REG_LANE_EN, 32'(ALL_LANES));
+    wait_words(30);
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(400);
+    traffic_kind = TRAFFIC_OFF;
+    wait_words(30);
+  endtask
+
+  task automatic test_disable();
+    disable_case(5, 1);
+    disable_case(9, 2);
+    disable_case(0, 3);
+    drain();
+    check_counters();
+  endtask
+
+  // R10: same-word records of one lane pair in time order
+
+  task automatic test_order();
+    longint a;
+    int     buffer;
+    int     fine;
+    for (int segment = 0; segment < 4; segment++) begin
+      setup_random_lanes('1, 7);
+      set_ctrl(random32() % 2, (segment == 0) ? 0 : random_range(1, 15));
+      wait_words(20);
+      phase($sformatf("segment %0d: window %0d, both lanes of a buffer in one word", segment, model.window));
+      for (int n = 0; n < 150; n++) begin
+        a = now_word() + 12;
+        buffer = random_range(0, BUFFERS - 1);
+        fine = random_range(0, 15);
+        void'(event_at(2 * buffer, 16 * a + fine, 1));
+        void'(event_at(2 * buffer + 1, 16 * a + (chance(25) ? fine : random_range(0, 15)), 1));
+        if (chance(30))
+          void'(event_at(random_range(0, LANES - 1), 16 * a + random_range(0, 15), 1));
+        wait_words(2);
+      end
+      phase("the same in consecutive words");
+      for (int n = 0; n < 60; n++) begin
+        a = now_word() + 12;
+        buffer = random_range(0, BUFFERS - 1);
+        void'(event_at(2 * buffer, 16 * a + random_range(1, 15), 1));
+        void'(event_at(2 * buffer + 1, 16 * a + random_range(1, 15), 1));
+        wait_words(1);
+      end
+      wait_words(40);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // R2: each reset alone, in traffic and in the middle of transfers
+
+  task automatic transfers_to_parity(int parity);
+    if (apb_transfers % 2 != parity)
+      apb_check(REG_ID);
+  endtask
+
+  task automatic resets_traffic_setup(bit [LANES-1:0] enable);
+    traffic_kind = TRAFFIC_OFF;
+    wait_words(30);
+    setup_random_lanes(enable, 3);
+    set_ctrl(1'b1, 8);
+    wait_words(20);
+    traffic_kind = TRAFFIC_STEADY;
+    wait_words(200);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit        err;
+    int        cycles;
+
+    apb_write(hist_address(7, 9), 32'h0000_0BAD);
+    for (int parity = 1; parity >= 0; parity--) begin
+      if (parity == 1)
+        phase("core reset alone in traffic after an odd transfer count");
+      else
+        phase("core reset alone in traffic after an even transfer count");
+      resets_traffic_setup(BELOW_TOP);
+      apb_write(REG_FOV0 + 12'hC, 32'h00FF_FFFF);
+      transfers_to_parity(1 - parity);
+      apb_write(TOP_CFG, 32'h0000_0035);
+      if (apb_transfers % 2 != parity)
+        report_error("bench: transfer parity");
+      wait_words(30);
+      assert_core_reset();
+      wait_words(6);
+      release_core_reset();
+      wait_words(10);
+      check_config();
+      check_counters();
+      wait_words(100);
+      apb_check(REG_CTRL);
+      apb_check(REG_LANE_EN);
+    end
+
+    phase("core reset while a write waits for the core");
+    resets_traffic_setup(BELOW_TOP);
+    fork
+      begin
+        apb_access(1'b1, TOP_CFG, 32'h0000_0051, data, err, cycles);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3;
+        assert_core_reset();
+      end
+    join
+    phase($sformatf("the write ended with pslverr %b after %0d cycles", err, cycles));
+    phase("accesses while the core is in reset");
+    apb_access(1'b1, REG_LANE_EN, 32'(ALL_LANES), data, err, cycles);
+    if (err !== 1'b1 || cycles > 4)
+      report_error($sformatf("write in core reset: pslverr %b after %0d cycles, expected 1 within 4", err, cycles));
+    apb_access(1'b1, hist_address(7, 9), 32'h1234, data, err, cycles);
+    if (err !== 1'b1 || cycles > 4)
+      report_error($sformatf("bin write in core reset: pslverr %b after %0d cycles", err, cycles));
+    apb_access(1'b0, REG_ID, 32'h0, data, err, cycles);
+    if (err !== 1'b1 || cycles > 4)
+      report_error($sformatf("read in core reset: pslverr %b after %0d cycles", err, cycles));
+    wait_words(10);
+
+    phase("a write in the first cycle after rst_n rises");
+    fork
+      release_core_reset();
+      begin
+        @(negedge clk);
+        #2;
+        apb_access(1'b1, REG_CTRL, 32'h0000_0E71, data, err, cycles);
+      end
+    join
+    phase($sformatf("served with pslverr %b", err));
+    if (err === 1'b0)
+      void'(model.write(REG_CTRL, 32'h0000_0E71));
+    wait_words(10);
+    check_config();
+    apb_check(hist_address(7, 9));
+
+    phase("a read in the first cycle after rst_n rises");
+    assert_core_reset();
+    wait_words(6);
+    fork
+      release_core_reset();
+      begin
+        @(negedge clk);
+        #2;
+        apb_access(1'b0, REG_CTRL, 32'h0, data, err, cycles);
+      end
+    join
+    if (err === 1'b0 && data !== 32'h0000_0040)
+      report_error($sformatf("read in the first cycle after reset returned %08h without pslverr", data));
+    wait_words(10);
+    check_config();
+
+    phase("APB reset alone in the middle of a write, traffic running");
+    resets_traffic_setup(BELOW_TOP);
+    apb_read(TOP_CFG, old_value);
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b1;
+        paddr = TOP_CFG;
+        pwdata = 32'h0000_0055;
+        @(posedge pclk);
+        #1;
+        penable = 1'b1;
+        @(posedge pclk);
+        #2;
+        presetn = 1'b0;
+        @(posedge pclk);
+        #1;
+        apb_reset_held = 1'b1;
+        psel = 1'b0;
+        penable = 1'b0;
+      end
+    join
+    repeat (4) @(posedge pclk);
+    release_apb_reset();
+    repeat (6) @(posedge pclk);
+    apb_access(1'b0, TOP_CFG, 32'h0, data, err, cycles);
+    phase($sformatf("LANE_CFG[%0d] reads %08h after the interrupted write", TOP_LANE, data));
+    if (err !== 1'b0 || (data !== old_value && data !== 32'h0000_0055))
+      report_error($sformatf("LANE_CFG[%0d] %08h pslverr %b after an interrupted write of 55 over %08h", TOP_LANE, data, err,
+                             old_value));
+    void'(model.write(TOP_CFG, data));
+    apb_write(TOP_CFG, 32'h0000_0023);
+    wait_words(50);
+    apb_check(TOP_CFG);
+    apb_check(REG_CTRL);
+    apb_check(REG_LANE_EN);
+
+    phase("an access in the first cycle after presetn rises");
+    assert_apb_reset();
+    repeat (3) @(posedge pclk);
+    fork
+      release_apb_reset();
+      begin
+        @(negedge pclk);
+        #2;
+        apb_access(1'b1, TOP_CFG, 32'h0000_0061, data, err, cycles);
+      end
+    join
+    if (err !== 1'b0)
+      report_error("an access in the first cycle after presetn rose ended with pslverr");
+    void'(model.write(TOP_CFG, 32'h0000_0061));
+    apb_check(TOP_CFG);
+    wait_words(100);
+    drain();
+    check_config();
+    check_counters();
+
+    phase("both resets together");
+    apb_write(REG_CTRL, 32'h0000_0A52);
+    reset_both();
+    check_config();
+    check_counters();
+    apb_check(hist_address(7, 9));
+  endtask
+
+  // Registers: reset values, fields, access rules, FOV masking, counters and the histogram memory
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] pattern;
+    bit        err;
+    int        cycles;
+    bit [11:0] unmapped[$];
+    longint    a;
+
+    phase("reset values");
+    check_config();
+    check_counters();
+    for (int n = 1; n < 4; n++)
+      apb_check(REG_ID + 12'(n));
+
+    phase("fields of the read-write registers");
+    for (int n = 0; n < 6; n++) begin
+      case (n)
+        0: pattern = 32'hFFFF_FFFF;
+        1: pattern = 32'h0000_0000;
+        2: pattern = 32'hA5A5_A5A5;
+        3: pattern = 32'h5A5A_5A5A;
+        default: pattern = random32();
+      endcase
+      apb_write(REG_CTRL + 12'(n % 4), pattern);
+      apb_check(REG_CTRL);
+      apb_write(REG_LANE_EN, pattern);
+      apb_check(REG_LANE_EN);
+      apb_write(REG_LANE_EN, 32'h0);
+      for (int f = 0; f < FOV_WORDS + 1; f++) begin
+        apb_write(REG_FOV0 + 12'(4 * f), pattern ^ (32'h1 << (n + f)));
+        apb_check(REG_FOV0 + 12'(4 * f));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        apb_write(REG_LANE_CFG + 12'(4 * lane), pattern ^ 32'(lane));
+        apb_check(REG_LANE_CFG + 12'(4 * lane));
+      end
+    end
+    for (int b = 0; b < 32; b++) begin
+      apb_write(REG_FOV0 + 12'(4 * (b % FOV_WORDS)), 32'h1 << b);
+      apb_check(REG_FOV0 + 12'(4 * (b % FOV_WORDS)));
+    end
+
+    phase("read-only registers ignore writes");
+    apb_write(REG_ID, 32'h0);
+    apb_check(REG_ID);
+    apb_write(REG_WORD_COUNT, 32'hFFFF_FFFF);
+    apb_check(REG_WORD_COUNT);
+
+    phase("unmapped addresses");
+    unmapped = '{12'h01C, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h070, 12'h07C, 12'h080, 12'h0C0, 12'h0FC, 12'h10C,
+                 12'h11C, 12'h1BC, 12'h1C0, 12'h1C4, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h5F0, 12'h7FC, 12'h02E,
+                 12'hE00, 12'hE04, 12'hFFC};
+    foreach (unmapped[n]) begin
+      apb_write(unmapped[n], 32'hFFFF_FFFF);
+      apb_check(unmapped[n]);
+    end
+    check_config();
+    check_counters();
+
+    phase("LANE_CFG is locked while its lane is enabled");
+    setup_random_lanes(ALL_LANES >> (LANES / 2), 7);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(REG_LANE_CFG + 12'(4 * lane), 32'h0000_0077);
+    check_config();
+    apb_write(REG_LANE_EN, 32'h0);
+    apb_write(REG_LANE_CFG + 12'h8, 32'h0000_0035);
+    check_config();
+
+    phase("event and extra counters, write to clear");
+    setup_random_lanes('1, 7);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_percent = 70;
+    traffic_group_max = 2;
+    traffic_extra_percent = 40;
+    wait_words(600);
+    drain();
+    check_counters();
+    for (int lane = 0; lane < LANES; lane += 3) begin
+      apb_write(REG_EVENTS + 12'(16 * lane), 32'h1);
+      apb_check(REG_EVENTS + 12'(16 * lane));
+      apb_check(REG_EXTRA + 12'(16 * lane));
+      apb_write(REG_EXTRA + 12'(16 * lane), 32'h0);
+    end
+    check_counters();
+
+    phase("FOV masks single pairs out");
+    for (int f = 0; f < FOV_WORDS; f++)
+      apb_write(REG_FOV0 + 12'(4 * f), random32());
+    set_ctrl(1'b1, 3);
+    setup_random_lanes('1, 7);
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        a = now_word() + 12;
+        must_event(i, 16 * a + 7, 1);
+        must_event(j, 16 * a + 7 + random_range(-2, 2), 1);
+        wait_words(3);
+      end
+    end
+    drain();
+    check_counters();
+
+    phase("STATUS bits set by losses clear one at a time");
+    model.allow_single_drop = 1'b1;
+    model.allow_frame_drop = 1'b1;
+    set_ctrl(1'b1, 15);
+    for (int f = 0; f < FOV_WORDS; f++)
+      apb_write(REG_FOV0 + 12'(4 * f), 32'hFFFF_FFFF);
+    single_ready_pct = 0;
+    coinc_ready_pct = 0;
+    a = now_word() + 12;
+    for (longint w = a; w < a + 8; w++)
+      all_lanes_at(16 * w + 3);
+    for (longint w = a + 8; w < a + 300; w++) begin
+      must_event(6, 16 * w + 1, 1);
+      must_event(7, 16 * w + 9, 1);
+    end
+    while (now_word() < a + 320)
+      @(negedge clk);
+    drain();
+    check_counters();
+    apb_write(REG_STATUS, 32'h2);
+    apb_check(REG_STATUS);
+    apb_write(REG_STATUS, 32'h0);
+    apb_check(REG_STATUS);
+    apb_write(REG_STATUS, 32'h4);
+    apb_check(REG_STATUS);
+    model.allow_single_drop = 1'b0;
+    model.allow_frame_drop = 1'b0;
+    single_ready_pct = 100;
+    coinc_ready_pct = 100;
+    clear_counters();
+    check_counters();
+
+    phase("histogram memory test through APB");
+    apb_write(REG_CTRL, 32'h0000_0040);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < BINS; bin++)
+        apb_write(hist_address(lane, bin), 32'(((lane * 32 + bin) * 16'h9E37) ^ 16'h5A5A) | 32'hFFFF_0000);
+    for (int lane = 0; lane < LANES; lane++)
+      check_bins(lane);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < BINS; bin++)
+        apb_write(hist_address(lane, bin), 32'(~(((lane * 32 + bin) * 16'h9E37) ^ 16'h5A5A) & 16'hFFFF));
+    for (int lane = 0; lane < LANES; lane++)
+      check_bins(lane);
+    check_config();
+  endtask
+
+  // Histogram: reference-lane pairs into bins, misses when pairs come back to back
+
+  task automatic hist_pair(int ref_lane, int other, longint a, int ref_fine, int offset);
+    must_event(ref_lane, 16 * a + ref_fine, 1);
+    must_event(other, 16 * a + ref_fine + offset, 1);
+  endtask
+
+  function automatic int other_lane(int ref_lane);
+    int lane;
+    do
+      lane = random_range(0, LANES - 1);
+    while (lane == ref_lane);
+    return lane;
+  endfunction
+
+  task automatic test_histogram();
+    int     ref_lane;
+    int     offset;
+    int     fine;
+    longint a;
+
+    phase("clear the bins");
+    for (int lane = 0; lane < LANES; lane++)
+      clear_bins(lane);
+
+    for (int round = 0; round < 2; round++) begin
+      ref_lane = (round == 0) ? 3 : 10;
+      setup_random_lanes('1, 7);
+      set_ctrl(round[0], 15, 1'b1, ref_lane);
+      wait_words(20);
+
+      phase($sformatf("reference lane %0d: isolated pairs", ref_lane));
+      for (int n = 0; n < 120; n++) begin
+        a = now_word() + 12;
+        offset = random_range(-14, 14);
+        fine = random_range(0, 15);
+        hist_pair(ref_lane, other_lane(ref_lane), a, fine, offset);
+        wait_words(4);
+      end
+      wait_words(20);
+
+      phase("pairs of one word back to back");
+      set_ctrl(round[0], 4, 1'b1, ref_lane);
+      wait_words(20);
+      for (int run = 0; run < 12; run++) begin
+        int length;
+        int other;
+        length = random_range(2, 7);
+        other = other_lane(ref_lane);
+        a = now_word() + 12;
+        for (int n = 0; n < length; n++)
+          hist_pair(ref_lane, other, a + n, random_range(6, 9), random_range(-3, 3));
+        wait_words(length + 10);
+      end
+
+      phase("multiple pairs are not binned");
+      set_ctrl(round[0], 10, 1'b1, ref_lane);
+      wait_words(20);
+      for (int n = 0; n < 20; n++) begin
+        int other;
+        int third;
+        a = now_word() + 12;
+        other = other_lane(ref_lane);
+        do
+          third = other_lane(ref_lane);
+        while (third == other);
+        hist_pair(ref_lane, other, a, 8, 3);
+        must_event(third, 16 * a + 5, 1);
+        wait_words(5);
+      end
+
+      phase("HIST_EN low: nothing is binned");
+      set_ctrl(round[0], 10, 1'b0, ref_lane);
+      wait_words(20);
+      for (int n = 0; n < 20; n++) begin
+        a = now_word() + 12;
+        hist_pair(ref_lane, other_lane(ref_lane), a, 8, random_range(-9, 9));
+        wait_words(4);
+      end
+      drain();
+      check_counters();
+      for (int lane = 0; lane < LANES; lane++)
+        check_bins(lane);
+    end
+
+    phase("a bin stops at 65535");
+    apb_write(hist_address(5, 16 + 4), 32'h0000_FFFD);
+    set_ctrl(1'b0, 15, 1'b1, 10);
+    wait_words(20);
+    for (int n = 0; n < 4; n++) begin
+      a = now_word() + 12;
+      hist_pair(10, 5, a, 2, 4);
+      wait_words(5);
+    end
+    drain();
+    apb_check(hist_address(5, 20));
+
+    phase("random pairs, bins within bounds");
+    traffic_kind = TRAFFIC_MIXED;
+    traffic_percent = 60;
+    traffic_group_max = 3;
+    traffic_extra_percent = 0;
+    single_limit = 200;
+    pair_limit = 400;
+    wait_words(1500);
+    drain();
+    check_counters();
+    for (int lane = 0; lane < LANES; lane++)
+      check_bins(lane);
+    apb_write(REG_HIST_MISSED, 32'h0);
+    apb_check(REG_HIST_MISSED);
+
+    phase("both resets keep the bins");
+    apb_write(REG_CTRL, 32'h0000_0040);
+    for (int bin = 0; bin < BINS; bin++)
+      apb_write(hist_address(9, bin), 32'(bin * 16'h0801));
+    reset_both();
+    check_bins(9);
+    check_bins(5);
+  endtask
+
+  // Backpressure on both record ports
+
+  task automatic test_backpressure();
+    single_limit = 160;
+    pair_limit = 320;
+    traffic_percent = 80;
+    traffic_group_max = 3;
+    traffic_extra_percent = 5;
+    for (int segment = 0; segment < 3; segment++) begin
+      setup_random_lanes('1, 7);
+      set_ctrl(1'b1, random_range(4, 15));
+      wait_words(20);
+      phase($sformatf("segment %0d: ready random, window %0d", segment, model.window));
+      single_ready_pct = 50;
+      coinc_ready_pct = 35;
+      traffic_kind = TRAFFIC_MIXED;
+      wait_words(1500);
+      phase("single_ready low for 400 cycles");
+      single_ready_pct = 0;
+      wait_words(400);
+      single_ready_pct = 70;
+      phase("coinc_ready low for 400 cycles");
+      coinc_ready_pct = 0;
+      wait_words(400);
+      coinc_ready_pct = 10;
+      wait_words(400);
+      coinc_ready_pct = 90;
+      single_ready_pct = 90;
+      wait_words(500);
+      traffic_kind = TRAFFIC_OFF;
+      wait_words(40);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Mixed random configurations for reach
+
+  task automatic test_random();
+    int ref_lane;
+    for (int lane = 0; lane < 2; lane++)
+      clear_bins(lane);
+    single_limit = 180;
+    pair_limit = 350;
+    for (int segment = 0; segment < 5; segment++) begin
+      bit [LANES-1:0] enable;
+      enable = LANES'(random32()) | LANES'(3);
+      ref_lane = random_range(0, LANES - 1);
+      setup_random_lanes(enable, 7);
+      for (int f = 0; f < FOV_WORDS; f++)
+        apb_write(REG_FOV0 + 12'(4 * f), chance(50) ? 32'hFFFF_FFFF : (random32() | random32()));
+      set_ctrl(random32() % 2, random_range(0, 15), chance(70), ref_lane);
+      wait_words(20);
+      phase($sformatf("segment %0d: lanes %04h mode %0d window %0d reference %0d", segment, enable, model.mode,
+                      model.window, ref_lane));
+      traffic_kind = TRAFFIC_MIXED;
+      traffic_percent = random_range(30, 90);
+      traffic_group_max = random_range(1, 4);
+      traffic_extra_percent = random_range(0, 30);
+      single_ready_pct = chance(50) ? 100 : random_range(40, 100);
+      coinc_ready_pct = chance(50) ? 100 : random_range(30, 100);
+      wait_words(1200);
+      traffic_kind = TRAFFIC_OFF;
+      drain();
+      check_counters();
+    end
+    check_bins(0);
+    check_bins(1);
+  endtask
+
+  // Run selection
+
+  initial begin
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    single_ready = 1'b1;
+    coinc_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    edge_count = -1;
+    k0 = 1000000;
+    core_live = 1'b0;
+    core_in_reset = 1'b1;
+    judge = 1'b0;
+    apb_reset_held = 1'b0;
+    single_ready_pct = 100;
+    coinc_ready_pct = 100;
+    single_wait = 1'b0;
+    coinc_wait = 1'b0;
+    single_hold = '0;
+    coinc_hold = '0;
+    single_moves = 0;
+    coinc_moves = 0;
+    coinc_last_edge = 0;
+    idle_cycles = 0;
+    latency_max = 0;
+    latency_count = 0;
+    last_pulse_word = 0;
+    traffic_kind = TRAFFIC_OFF;
+    recent_lane = '{-1, -1};
+    traffic_percent = 50;
+    traffic_group_max = 2;
+    traffic_extra_percent = 0;
+    single_limit = 200;
+    pair_limit = 400;
+    apb_transfers = 0;
+    finished = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      last_stop[lane] = 0;
+    model = new();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    for (int n = 0; n < test_name.len(); n++)
+      rng_state = (rng_state ^ 64'(test_name[n])) * 64'h0000_0100_0000_01B3;
+    if (rng_state == 0)
+      rng_state = 1;
+    deadline_ns = 2_000_000;
+    $timeformat(-9, 1, " ns", 0);
+    $display("tb_sardoal_cdp: test %s, seed %0d", test_name, seed);
+
+    fork
+      run_pclk(1.0 + real'(random_range(0, 170)) / 10.0);
+      run_watchdog();
+    join_none
+
+    // both resets start every run
+    #5;
+    reset_both();
+    phase("both resets released");
+
+    case (test_name)
+      "workload":     test_workload();
+      "chain":        test_chain();
+      "burst":        test_burst();
+      "overload":     test_overload();
+      "multiple":     test_multiple();
+      "disable":      test_disable();
+      "order":        test_order();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "histogram":    test_histogram();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        report_error($sformatf("unknown test %s", test_name));
+    endcase
+    if (sampler_last_word < 0)
+      report_error("the sampler never ran");
+    phase($sformatf("%0d single and %0d coincidence records checked, %0d cycles", single_moves, coinc_moves,
+                    edge_count));
+    finish_run();
+  end
+
+endmodule
