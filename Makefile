@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -98,4 +98,68 @@ bench:
 	bash tb/run_bench.sh
 
 lint:
-	@echo "lint: no rules yet"; exit 1
+	bash scripts/lint.sh
+
+# Merger unit bench with a reduced coarse-time width
+merge-bench:
+	bash tests/merge/run_merge.sh
+
+# Sign-off's function checks on the sources
+signoff-ci:
+	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# Continuous integration
+ci: lint merge-bench signoff-ci flow-ci test-checks
+
+# Layout after placement
+include tools/layout.mk
+CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,post_cts.tcl clock_report.tcl)
+GRT_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_route.tcl post_global_route.tcl port_buffers.tcl route_report.tcl clock_report.tcl)
+DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
+FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
+HANDOFF := $(B)/results
+
+.PHONY: cts groute route final gds handoff signoff
+
+# Clock tree, then repair against the propagated clocks
+cts: place
+	@$(STAGE) $(STAMPS)/cts.sha \
+	  "$(ORFS) do-cts > $(B)/run_cts.log 2>&1; status=\$$?; grep -E '^clock report|^worst slack|^tns' $(B)/run_cts.log; exit \$$status" \
+	  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) $(SDC) $(CTS_SCRIPTS) $(ROOT)/tools/layout.mk
+
+# Global route with repair against the global routes
+groute: cts
+	@$(STAGE) $(STAMPS)/grt.sha \
+	  "$(ORFS) do-5_1_grt > $(B)/run_grt.log 2>&1; status=\$$?; cat $(B)/grt_summary.txt; exit \$$status" \
+	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) $(GRT_SCRIPTS)
+
+# Detailed route with antenna repair, then fill cells
+route: groute
+	@$(STAGE) $(STAMPS)/drt.sha \
+	  "$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(B)/run_drt.log 2>&1; status=\$$?; \
+	   cat $(B)/drt_summary.txt; exit \$$status" \
+	  $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(CONFIG) $(DRT_SCRIPTS) $(ROOT)/tools/layout.mk $(ROOT)/tools/routed_repair.tcl
+
+# Final database, DEF, netlist and parasitics
+final: route
+	@$(STAGE) $(STAMPS)/final.sha \
+	  "$(ORFS) do-finish > $(B)/run_final.log 2>&1; status=\$$?; cat $(B)/final_summary.txt; exit \$$status" \
+	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG) $(FINAL_SCRIPTS)
+
+# GDS with the memories merged
+gds: final
+	@$(STAGE) $(STAMPS)/gds.sha \
+	  "$(ORFS) do-gds > $(B)/run_gds.log 2>&1" \
+	  $(RESULTS)/6_final.def $(CONFIG)
+
+# Hand-off files and the routed picture
+handoff: gds
+	@$(STAGE) $(STAMPS)/handoff.sha \
+	  "mkdir -p $(HANDOFF) && cp $(addprefix $(RESULTS)/6_final.,def gds v sdc spef odb) $(HANDOFF)/ && \
+	   cd $(B) && QT_QPA_PLATFORM=offscreen CDP_DEF=$(HANDOFF)/6_final.def CDP_IMAGE=$(B)/route.png \
+	   openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(B)/picture_route.log 2>&1" \
+	  $(addprefix $(RESULTS)/6_final.,def gds v sdc spef odb) $(ROOT)/flow/picture.tcl
+
+# Full sign-off on the hand-off files
+signoff: handoff
+	signoff run signoff/sardoal_cdp.toml --out build/signoff_full

@@ -73,3 +73,20 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CDP_FLOW)/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(CDP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CDP_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(CDP_FLOW)/post_detail_route.tcl
+
+# Fill cells
+# Decap cells are left out because their Metal1 breaks rule M1.b next to routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final layout
+export ADDITIONAL_GDS = $(foreach m,$(CDP_MACROS),$(CDP_SRAM)/gds/$(m).gds)
+export POST_FINAL_REPORT_TCL = $(CDP_FLOW)/final_report.tcl

@@ -6,7 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(CDP_SDC)
 estimate_parasitics -placement
 
+# Measure the tree
+source $::env(CDP_FLOW)/clock_report.tcl
+
 # Repair against the new budgets
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Report timing after repair
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3

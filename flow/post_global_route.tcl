@@ -1,0 +1,28 @@
+# After global route
+
+# Repair the limits again
+# Timing repair adds cells after the flow's own repair_design, and a few of their nets run round
+# the coincidence stack into its channel from weak drivers, past the slew limit. The margins keep
+# most of them clear of it once the wires are extracted. Wider margins made it worse, because the
+# new buffers move out of the blocked channel and lengthen the detour.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+# Repair hold again behind the new buffers
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Buffer the scan ports last, so the repairs above see the same netlist as before
+global_route -start_incremental
+source $::env(CDP_FLOW)/port_buffers.tcl
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Summarize the repaired global route
+set report_stage grt
+source $::env(CDP_FLOW)/route_report.tcl
+source $::env(CDP_FLOW)/clock_report.tcl
