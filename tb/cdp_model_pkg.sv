@@ -14,11 +14,18 @@ package cdp_model_pkg;
   int unsigned error_count = 0;
   string first_error = "";
 
+  // Class methods stay out of line, where the simulator would copy a package function into every caller.
+  class error_log;
+    static function void add(string text);
+      if (error_count == 0)
+        first_error = text;
+      error_count++;
+      $display("ERROR %0t %s", $time, text);
+    endfunction
+  endclass
+
   function automatic void report_error(string text);
-    if (error_count == 0)
-      first_error = text;
-    error_count++;
-    $display("ERROR %0t %s", $time, text);
+    error_log::add(text);
   endfunction
 
   function automatic int pair_index(int i, int j);
@@ -55,7 +62,8 @@ package cdp_model_pkg;
   real sampler_origin_ns = 0.0;
   real sampler_sample_ns = 7.35 / 16.0;
 
-  function automatic void sampler_add(int lane, longint start, int width);
+  class sampler_schedule;
+  static function void add(int lane, longint start, int width);
     pulse_list list;
     int        pos;
     if (start < 16 * (sampler_last_word + 1))
@@ -66,6 +74,11 @@ package cdp_model_pkg;
       pos--;
     list.start.insert(pos, start);
     list.stop.insert(pos, start + width);
+  endfunction
+  endclass
+
+  function automatic void sampler_add(int lane, longint start, int width);
+    sampler_schedule::add(lane, start, width);
   endfunction
 
   // Convert a rise time and width in ns to the first and last samples that see the pulse high.
@@ -123,8 +136,11 @@ package cdp_model_pkg;
     bit     mult;
   } pair_t;
 
+  // A frame decided while every earlier frame had left the port or was known to be dropped finds the frame queue
+  // empty, and the queue always has room for one full frame. Any other frame may find the queue full.
   class frame_c;
     longint word;
+    bit     must_keep;
     pair_t  pairs[$];
   endclass
 
@@ -169,6 +185,11 @@ package cdp_model_pkg;
   function automatic bit [11:0] hist_address(int lane, int bin);
     return REG_HIST + 12'(4 * (32 * lane + bin));
   endfunction
+
+  // Word clock state of the bench: rising edges so far, the edge that captures word 0, and whether words count
+  longint edge_count = -1;
+  longint k0 = 1000000;
+  bit     core_live = 1'b0;
 
   // Read outcome kinds
   typedef enum int {READ_EXACT, READ_RANGE, READ_ANY, READ_WORD_COUNT} read_kind_t;
@@ -224,7 +245,6 @@ package cdp_model_pkg;
 
     // scoreboard state
     bit     allow_single_drop;
-    bit     allow_frame_drop;
     bit     buffer_pending_lost[BUFFERS];
     bit     group_skipped[int];
     frame_c open_frame;
@@ -257,7 +277,6 @@ package cdp_model_pkg;
       missed_hi = 0;
       hist_offered = 0;
       allow_single_drop = 1'b0;
-      allow_frame_drop = 1'b0;
       singles_expected = 0;
       singles_delivered = 0;
       singles_dropped = 0;
@@ -516,6 +535,7 @@ package cdp_model_pkg;
         singles_expected++;
       end
       if (frame.pairs.size() > 0) begin
+        frame.must_keep = exp_frame.size() == 0 && open_frame == null;
         exp_frame.push_back(frame);
         frames_expected++;
         pairs_expected += frame.pairs.size();
@@ -778,6 +798,55 @@ package cdp_model_pkg;
       end
     endfunction
 
+    // Compare a read with the model; WORD_COUNT must lie within the access, counted from word 0 at edge k0.
+    function void check_read(bit [11:0] addr, bit [31:0] data, bit err, longint first_edge, longint last_edge);
+      bit         expected_err;
+      bit [31:0]  expected;
+      bit [31:0]  high;
+      longint     low_count;
+      longint     high_count;
+      longint     value;
+      longint     offset;
+      read_kind_t kind;
+      kind = read(addr, expected, high, expected_err);
+      if (err !== expected_err) begin
+        report_error($sformatf("APB read %03h: pslverr %b, expected %b", addr, err, expected_err));
+        return;
+      end
+      if (expected_err) begin
+        if (data !== 32'h0)
+          report_error($sformatf("APB read of unmapped %03h returned %08h", addr, data));
+        return;
+      end
+      case (kind)
+        READ_EXACT:
+          if (data !== expected)
+            report_error($sformatf("APB read %03h: %08h, expected %08h", addr, data, expected));
+        READ_RANGE: begin
+          if (data < expected || data > high)
+            report_error($sformatf("APB read %03h: %08h, expected %08h to %08h", addr, data, expected, high));
+          settle(addr, data);
+        end
+        READ_ANY:
+          learn_bin(addr, data[15:0]);
+        default: begin
+          // the count of the decision stage is edge - k0 - 5 at some edge of the access
+          if (data[31:21] != 0)
+            report_error($sformatf("WORD_COUNT %08h has bits above 20", data));
+          if (core_live && first_edge - k0 > 16) begin
+            low_count = first_edge - k0 - 8;
+            high_count = last_edge - k0 - 2;
+            value = longint'(data[20:0]);
+            // Take the offset in a variable of its own, because the simulator folds '(x & mask) > y' into 'x & (mask > y)'.
+            offset = (value - low_count) & (COARSE_MOD - 1);
+            if (offset > high_count - low_count)
+              report_error($sformatf("WORD_COUNT %0d outside %0d to %0d", value, low_count & (COARSE_MOD - 1),
+                                     high_count & (COARSE_MOD - 1)));
+          end
+        end
+      endcase
+    endfunction
+
     // Single record scoreboard
 
     function void drop_single(single_t s);
@@ -865,14 +934,21 @@ package cdp_model_pkg;
     // Coincidence record scoreboard
 
     function void drop_frame(frame_c frame);
-      if (!allow_frame_drop)
-        report_error($sformatf("frame of word %0d (%0d pairs) missing or out of order", frame.word,
-                               frame.pairs.size()));
+      if (frame.must_keep)
+        report_error($sformatf("frame of word %0d (%0d pairs), decided at an empty frame queue, missing or out of order",
+                               frame.word, frame.pairs.size()));
       pair_drops++;
       status[2] = 1'b1;
       frames_dropped_pending++;
       frames_dropped++;
       pairs_dropped += frame.pairs.size();
+    endfunction
+
+    function void check_write(bit [11:0] addr, bit [31:0] data, bit err);
+      bit expected;
+      expected = write(addr, data);
+      if (err !== expected)
+        report_error($sformatf("APB write %03h = %08h: pslverr %b, expected %b", addr, data, err, expected));
     endfunction
 
     function void accept_coinc(bit [63:0] data);
@@ -985,6 +1061,55 @@ package cdp_model_pkg;
       return n;
     endfunction
 
+  endclass
+
+  // APB requests from the tests to the bench's master process. The calls live in a class so that each test
+  // calls them instead of holding a copy.
+  int        apb_requests = 0;
+  int        apb_done = 0;
+  bit        apb_request_write;
+  bit [11:0] apb_request_addr;
+  bit [31:0] apb_request_data;
+  bit [31:0] apb_result_data;
+  bit        apb_result_err;
+  int        apb_result_cycles;
+
+  class apb_calls;
+    static cdp_model model;
+
+    static task access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
+                       output bit err, output int cycles);
+      apb_request_write = write;
+      apb_request_addr = addr;
+      apb_request_data = wdata;
+      apb_requests++;
+      wait (apb_done == apb_requests);
+      rdata = apb_result_data;
+      err = apb_result_err;
+      cycles = apb_result_cycles;
+    endtask
+
+    static task write(input bit [11:0] addr, input bit [31:0] data);
+      bit [31:0] unused;
+      bit        err;
+      int        cycles;
+      access(1'b1, addr, data, unused, err, cycles);
+      model.check_write(addr, data, err);
+    endtask
+
+    static task read(input bit [11:0] addr, output bit [31:0] data);
+      bit     err;
+      int     cycles;
+      longint first_edge;
+      first_edge = edge_count;
+      access(1'b0, addr, 32'h0, data, err, cycles);
+      model.check_read(addr, data, err, first_edge, edge_count);
+    endtask
+
+    static task check(input bit [11:0] addr);
+      bit [31:0] data;
+      read(addr, data);
+    endtask
   endclass
 
 endpackage

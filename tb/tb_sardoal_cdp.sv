@@ -78,9 +78,6 @@ module tb_sardoal_cdp;
   string       test_name;
   longint      seed;
   bit [63:0]   rng_state;
-  longint      edge_count;
-  longint      k0;
-  bit          core_live;
   bit          core_in_reset;
   bit          judge;
   bit          apb_reset_held;
@@ -361,107 +358,60 @@ module tb_sardoal_cdp;
 
   // APB master
 
+  // One process drives every access; the tests post requests through apb_calls
+  task automatic run_apb_master();
+    forever begin
+      wait (apb_requests != apb_done);
+      @(posedge pclk);
+      #1;
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_request_write;
+      paddr = apb_request_addr;
+      pwdata = apb_request_write ? apb_request_data : random32();
+      @(posedge pclk);
+      #1;
+      penable = 1'b1;
+      apb_result_cycles = 2;
+      forever begin
+        @(negedge pclk);
+        if (pready === 1'b1)
+          break;
+        apb_result_cycles++;
+        if (apb_result_cycles > 200) begin
+          report_error($sformatf("APB access to %03h never completed", apb_request_addr));
+          break;
+        end
+      end
+      apb_result_data = prdata;
+      apb_result_err = pslverr;
+      if ($isunknown(pslverr) || (!apb_request_write && !pslverr && $isunknown(prdata)))
+        report_error($sformatf("APB access to %03h: unknown response pslverr %b prdata %08h", apb_request_addr,
+                               pslverr, prdata));
+      @(posedge pclk);
+      #1;
+      psel = 1'b0;
+      penable = 1'b0;
+      apb_transfers++;
+      apb_done++;
+    end
+  endtask
+
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, output bit [31:0] rdata,
                             output bit err, output int cycles);
-    @(posedge pclk);
-    #1;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = write ? wdata : random32();
-    @(posedge pclk);
-    #1;
-    penable = 1'b1;
-    cycles = 2;
-    forever begin
-      @(negedge pclk);
-      if (pready === 1'b1)
-        break;
-      cycles++;
-      if (cycles > 200) begin
-        report_error($sformatf("APB %s of %03h never completed", write ? "write" : "read", addr));
-        break;
-      end
-    end
-    rdata = prdata;
-    err = pslverr;
-    if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
-      report_error($sformatf("APB %s of %03h: unknown response pslverr %b prdata %08h", write ? "write" : "read",
-                             addr, pslverr, prdata));
-    @(posedge pclk);
-    #1;
-    psel = 1'b0;
-    penable = 1'b0;
-    apb_transfers++;
+    apb_calls::access(write, addr, wdata, rdata, err, cycles);
   endtask
 
   task automatic apb_write(input bit [11:0] addr, input bit [31:0] data);
-    bit [31:0] unused;
-    bit        err;
-    bit        expected;
-    int        cycles;
-    apb_access(1'b1, addr, data, unused, err, cycles);
-    expected = model.write(addr, data);
-    if (err !== expected)
-      report_error($sformatf("APB write %03h = %08h: pslverr %b, expected %b", addr, data, err, expected));
+    apb_calls::write(addr, data);
   endtask
 
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data);
-    bit        err;
-    bit        expected_err;
-    bit [31:0] expected;
-    bit [31:0] high;
-    int        cycles;
-    longint    first_edge;
-    longint    last_edge;
-    longint    low_count;
-    longint    high_count;
-    longint    value;
-    read_kind_t kind;
-    first_edge = edge_count;
-    apb_access(1'b0, addr, 32'h0, data, err, cycles);
-    last_edge = edge_count;
-    kind = model.read(addr, expected, high, expected_err);
-    if (err !== expected_err) begin
-      report_error($sformatf("APB read %03h: pslverr %b, expected %b", addr, err, expected_err));
-      return;
-    end
-    if (expected_err) begin
-      if (data !== 32'h0)
-        report_error($sformatf("APB read of unmapped %03h returned %08h", addr, data));
-      return;
-    end
-    case (kind)
-      READ_EXACT:
-        if (data !== expected)
-          report_error($sformatf("APB read %03h: %08h, expected %08h", addr, data, expected));
-      READ_RANGE: begin
-        if (data < expected || data > high)
-          report_error($sformatf("APB read %03h: %08h, expected %08h to %08h", addr, data, expected, high));
-        model.settle(addr, data);
-      end
-      READ_ANY:
-        model.learn_bin(addr, data[15:0]);
-      default: begin
-        // the count of the decision stage is word edge - k0 - 5 at some edge of the access
-        if (data[31:21] != 0)
-          report_error($sformatf("WORD_COUNT %08h has bits above 20", data));
-        if (core_live && first_edge - k0 > 16) begin
-          low_count = first_edge - k0 - 8;
-          high_count = last_edge - k0 - 2;
-          value = longint'(data[20:0]);
-          if (((value - low_count) % COARSE_MOD + COARSE_MOD) % COARSE_MOD > high_count - low_count)
-            report_error($sformatf("WORD_COUNT %0d outside %0d to %0d", value, low_count % COARSE_MOD,
-                                   high_count % COARSE_MOD));
-        end
-      end
-    endcase
+    apb_calls::read(addr, data);
   endtask
 
   task automatic apb_check(input bit [11:0] addr);
-    bit [31:0] data;
-    apb_read(addr, data);
+    apb_calls::check(addr);
   endtask
 
   // Resets
@@ -677,7 +627,7 @@ module tb_sardoal_cdp;
       end
       foreach (lanes[n])
         must_event(lanes[n], base, 2);
-      wait_words(4);
+      wait_words(16);
     end
     wait_words(40);
     phase($sformatf("backlog of %0d coincidence records, releasing coinc_ready", model.outstanding_pairs()));
@@ -931,7 +881,6 @@ module tb_sardoal_cdp;
     check_counters();
 
     phase("full multiples in 4 consecutive words");
-    model.allow_frame_drop = 1'b1;
     a = now_word() + 12;
     first_word = a;
     for (longint w = a; w < a + 4; w++)
@@ -966,7 +915,6 @@ module tb_sardoal_cdp;
     apb_check(REG_PAIR_DROPS);
 
     phase("multiples with coinc_ready random after the drops");
-    model.allow_frame_drop = 1'b0;
     coinc_ready_pct = 60;
     for (int group = 0; group < 10; group++) begin
       a = now_word() + 12;
@@ -1363,7 +1311,6 @@ module tb_sardoal_cdp;
 
     phase("STATUS bits set by losses clear one at a time");
     model.allow_single_drop = 1'b1;
-    model.allow_frame_drop = 1'b1;
     set_ctrl(1'b1, 15);
     for (int f = 0; f < FOV_WORDS; f++)
       apb_write(REG_FOV0 + 12'(4 * f), 32'hFFFF_FFFF);
@@ -1387,7 +1334,6 @@ module tb_sardoal_cdp;
     apb_write(REG_STATUS, 32'h4);
     apb_check(REG_STATUS);
     model.allow_single_drop = 1'b0;
-    model.allow_frame_drop = 1'b0;
     single_ready_pct = 100;
     coinc_ready_pct = 100;
     clear_counters();
@@ -1645,6 +1591,7 @@ module tb_sardoal_cdp;
     for (int lane = 0; lane < LANES; lane++)
       last_stop[lane] = 0;
     model = new();
+    apb_calls::model = model;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1662,6 +1609,7 @@ module tb_sardoal_cdp;
     fork
       run_pclk(1.0 + real'(random_range(0, 170)) / 10.0);
       run_watchdog();
+      run_apb_master();
     join_none
 
     // both resets start every run
@@ -1686,8 +1634,8 @@ module tb_sardoal_cdp;
     endcase
     if (sampler_last_word < 0)
       report_error("the sampler never ran");
-    phase($sformatf("%0d single and %0d coincidence records checked, %0d cycles", single_moves, coinc_moves,
-                    edge_count));
+    phase($sformatf("%0d single and %0d coincidence records checked, %0d frames dropped, %0d cycles", single_moves,
+                    coinc_moves, model.frames_dropped, edge_count));
     finish_run();
   end
 
