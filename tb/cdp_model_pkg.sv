@@ -837,7 +837,7 @@ package cdp_model_pkg;
             low_count = first_edge - k0 - 8;
             high_count = last_edge - k0 - 2;
             value = longint'(data[20:0]);
-            // Take the offset in a variable of its own, because the simulator folds '(x & mask) > y' into 'x & (mask > y)'.
+            // Keep the offset in a variable, because the simulator folds '(x & mask) > y' into 'x & (mask > y)'.
             offset = (value - low_count) & (COARSE_MOD - 1);
             if (offset > high_count - low_count)
               report_error($sformatf("WORD_COUNT %0d outside %0d to %0d", value, low_count & (COARSE_MOD - 1),
@@ -935,7 +935,7 @@ package cdp_model_pkg;
 
     function void drop_frame(frame_c frame);
       if (frame.must_keep)
-        report_error($sformatf("frame of word %0d (%0d pairs), decided at an empty frame queue, missing or out of order",
+        report_error($sformatf("frame of word %0d (%0d pairs), decided at an empty queue, missing or out of order",
                                frame.word, frame.pairs.size()));
       pair_drops++;
       status[2] = 1'b1;

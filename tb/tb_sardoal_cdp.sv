@@ -627,6 +627,7 @@ module tb_sardoal_cdp;
       end
       foreach (lanes[n])
         must_event(lanes[n], base, 2);
+      // Space the groups so that each frame of 15 pairs has left the frame queue before the next one comes.
       wait_words(16);
     end
     wait_words(40);
@@ -792,9 +793,10 @@ module tb_sardoal_cdp;
     model.allow_single_drop = 1'b1;
     single_ready_pct = 0;
     a = now_word() + 6;
+    // alternate which lane comes first, so that drops land on both lanes of the pair
     for (longint w = a; w < a + 400; w++) begin
-      must_event(0, 16 * w + random_range(0, 7), 1);
-      must_event(1, 16 * w + random_range(8, 15), 1);
+      must_event(0, 16 * w + ((w % 2 == 0) ? random_range(0, 7) : random_range(8, 14)), 1);
+      must_event(1, 16 * w + ((w % 2 == 0) ? random_range(8, 15) : random_range(1, 7)), 1);
       if (w % 8 == 0)
         must_event(4, 16 * w + random_range(0, 15), 1);
     end
@@ -817,6 +819,8 @@ module tb_sardoal_cdp;
     apb_check(REG_STATUS);
     apb_write(REG_LOST, 32'hFFFF_FFFF);
     apb_check(REG_LOST);
+    apb_check(REG_LOST + 12'h010);
+    apb_write(REG_LOST + 12'h010, 32'h0);
     apb_check(REG_LOST + 12'h010);
 
     phase("all lanes every word for 48 words with single_ready random");
