@@ -3,7 +3,8 @@ Sardoal-CDP design review
 
 The plan was reviewed once before design work, against the requirements alone. Each finding below gives its failing
 case, the fix that the specification now carries, and the test or run that covers it. The last column says whether
-that test or run exists in the repository now.
+that test or run exists in the repository now. Every bench run named here passes in the sign-off bench build at
+commit 4d68d0d.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +23,9 @@ that test or run exists in the repository now.
        accepts (0, 1), giving a false trigger at edge 6.
      - No transport stage. The compare stage at edge 2 carries the wire from the lane bands. The decision at edge 5
        sees the hits of words a - 1 to a + 2.
-     - Bench run ``test=r1_chain`` in reject and flag modes, ``FIGURE trigger_latency`` of the workload run, and the
+     - Bench run ``test=chain`` in reject and flag modes, ``FIGURE trigger_latency`` of the workload run, and the
        compare stage's slack at placement.
-     - pending
+     - yes
    * - R2
      - high
      - An APB write toggles the request, then ``rst_n`` is pulsed alone. After reset the core sees the request against
@@ -32,25 +33,26 @@ that test or run exists in the repository now.
        ``presetn`` alone can inject or tear an access.
      - Four-phase level handshake returned to idle by either reset, a core-in-reset level synchronized into ``pclk``
        that gives ``pslverr``, the core acting only after it has seen the request low, held words not reset.
-     - Bench runs ``test=core_reset`` and ``test=apb_reset``: each reset alone in mid-traffic after odd and even
-       transfer counts, and an access in the first cycle after each reset ends.
-     - pending
+     - Bench run ``test=resets``: each reset alone in mid-traffic after odd and even transfer counts, and an
+       access in the first cycle after each reset ends.
+     - yes
    * - R3
      - high
      - The north-edge row of two 256x64 and two 256x16 macros needs 2,243 um in a 1,050 um bend. The north-west arm
        needs 300 um of band plus about 876 um of stack. The south-east arm is 3 um short at S = 2.08 mm.
      - Lane band of about 150 um. The 256x16 pair stacked in the north-west arm's north-east corner, the 256x64 pair
        stacked in the bend's north-east corner, APB between them.
-     - Floorplan run with macro legality, and the floorplan check script (macro places, halos, orientation, pin sides).
-     - pending
+     - Floorplan and placement of run 02 with macro legality, and the floorplan check script (macro places, halos,
+       orientation, pin sides), run in CI.
+     - yes
    * - R4
      - medium
      - Lanes 0 and 1 fire in every word for k words. Port A writes one record a cycle, so k records wait in staging
        flip-flops and the 256 SRAM entries never help.
      - Port B writes a second record whenever the merger's prefetch needs no read. Staging depth derived from the
        envelope.
-     - Bench run ``test=bursts``: all lanes for 8 words, one lane pair for 64 words, no loss.
-     - pending
+     - Bench run ``test=burst``: all lanes for 8 words, one lane pair for 64 words, no loss.
+     - yes
    * - R5
      - medium
      - Each lane fires with probability 1/16 a word, a mean of one event a cycle. The single port drains one a cycle,
@@ -58,7 +60,7 @@ that test or run exists in the repository now.
      - The sustained rate is an envelope of at most n + B events in any n words, a word in which both lanes of a pair fire counting one extra, B = 200. Loss beyond it is counted
        per lane and tagged on the next record.
      - Workload run with ``FIGURE dropped`` 0, and bench run ``test=overload`` beyond the envelope showing counts and tags.
-     - pending
+     - yes
    * - R6
      - medium
      - Flag mode: lanes 0, 5, 10 and 15 fire together every fourth word, 6 pairs each time, so 1.5 records a cycle
@@ -66,16 +68,16 @@ that test or run exists in the repository now.
      - The frame queue holds at least a full 16-fold multiple. Frames beyond its depth are dropped whole and counted.
      - Bench run ``test=multiple``: one 12-fold multiple (66 pairs, the most that 12 lanes give) in flag mode arrives
        complete, back-to-back multiples show counted drops.
-     - pending
+     - yes
    * - R7
      - medium
      - Lane 5 is disabled while its delay line holds a valid event. The gated flip-flops freeze it, and the ungated
        matrix sees lane 5 fire in every word. Re-enabling replays up to 7 stale words.
      - Lane valid masked by the enable outside the gated clock, delay line cleared on enable, trim and delay changed
        only while the lane is disabled.
-     - Bench run ``test=lane_disable``: disable a lane with an event in flight, traffic on the others, re-enable, no
+     - Bench run ``test=disable``: disable a lane with an event in flight, traffic on the others, re-enable, no
        phantom records or triggers.
-     - pending
+     - yes
    * - R8
      - medium
      - A low first count makes the size rule pick 18 lanes: 576 bins against 512 histogram words, and nine buffer
@@ -89,22 +91,23 @@ that test or run exists in the repository now.
        leaves ahead of 255 older records.
      - Heads compared by age against the current aligned word, the limit stated, ``STATUS.AGE`` when half of it is
        passed.
-     - Unit bench of the merger with a reduced coarse-time width, run in CI.
-     - pending
+     - Unit bench of the merger with a reduced coarse-time width (``tests/merge``), run in CI.
+     - yes
    * - R10
      - medium
      - Lane 0 at fine time 12 and lane 1 at fine time 3 in one word share a buffer. Written in lane order, the merger
        sends (n, 12) before (n, 3).
      - Staging writes two records of one word in fine-time order.
      - Bench run ``test=order``, and the scoreboard's time-order check on every single record of every run.
-     - pending
+     - yes
    * - R11
      - medium
      - The plan's 1.5 ns for the SRAM read path is 1.2 ns after derate and scan setup, and an early SRAM branch gains
        only about 0.1 ns.
      - Read flip-flop at the macro pins, SRAM clock pins never later than the register tree's mean.
-     - Placed and routed timing of every SRAM read path at the slow corner.
-     - pending
+     - Placed and routed timing of every SRAM read path at the slow corner: run 02 (+1.10 ns placed) and run 03
+       (sign-off setup met in every mode).
+     - yes
 
 The review also found these sound: the single-port ping-pong coincidence buffer at one read and one write a cycle, the
 histogram read-modify-write at one pair per two cycles with a one-bin bypass, trim reach at 15 samples, windows of 1
