@@ -25,3 +25,7 @@ PNR = $(OPENROAD_EXE) -no_splash -exit
 # Arguments: top, RTL file list, netlist, synthesis stages, output folder
 PROVE_EQUIVALENT = $(CDP_ROOT)/tools/eqcheck.sh
 EQUIVALENCE_FILES = $(addprefix $(CDP_ROOT)/tools/,eqcheck.sh eqcheck.yaml remove_port.py)
+
+# Four-state simulation: the top-level bench and the reset check
+FOUR_STATE_BENCH = $(CDP_ROOT)/tools/poppy_bench.sh
+FOUR_STATE_CHECK = bash $(CDP_ROOT)/tools/poppy_xcheck.sh
