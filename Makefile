@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench bench-four-state xcheck
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -99,6 +99,16 @@ bench:
 
 lint:
 	bash scripts/lint.sh
+
+# The bench in the four-state simulator
+bench-four-state:
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) bash tb/run_bench.sh --four-state
+
+# No control output unknown after reset, and the same check failing with the core reset left unknown
+xcheck:
+	$(FOUR_STATE_CHECK)
+	! $(FOUR_STATE_CHECK) --bad > /dev/null
+	@echo "xcheck: the bad case fails as it must"
 
 # Merger unit bench with a reduced coarse-time width
 merge-bench:

@@ -31,3 +31,21 @@ Runs
      - not routed
      - not routed
      - 1,588,434 (cells with scan and buffers, and macros)
+   * - `r03 <r03_first_route.rst>`_
+     - 94dba80
+     - detailed route, GDS, full sign-off
+     - +0.722
+     - 0
+     - +0.037 (fast corner)
+     - 93 edges, 106 tracks at global route
+     - 0
+     - 1,626,817 (807,000 cells, 820,000 macros)
+   * - `r04 <r04_function_checks.rst>`_
+     - 9097fb4
+     - bench, coverage, mutants, gate simulation, power and IR on run 03's layout
+     - +0.722 (run 03)
+     - 0
+     - +0.037 (run 03)
+     - as run 03
+     - 0
+     - as run 03

@@ -42,7 +42,7 @@ open(listing, "w").write("\n".join(os.path.abspath(f) for f in files) + "\n")
 PY
 
 if [ "$four_state" = 1 ]; then
-  exec tools/poppy_bench.sh "$out/sources.f" $tests
+  exec "${FOUR_STATE_BENCH:?run it as make bench-four-state}" "$out/sources.f" $tests
 fi
 
 # build
