@@ -129,7 +129,7 @@ DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
 HANDOFF := $(B)/results
 
-.PHONY: cts groute route final gds handoff signoff
+.PHONY: cts groute route final gds handoff signoff hold-share
 
 # Clock tree, then repair against the propagated clocks
 cts: place
@@ -169,6 +169,13 @@ handoff: gds
 	   cd $(B) && QT_QPA_PLATFORM=offscreen CDP_DEF=$(HANDOFF)/6_final.def CDP_IMAGE=$(B)/route.png \
 	   openroad -no_splash -exit $(ROOT)/flow/picture.tcl > $(B)/picture_route.log 2>&1" \
 	  $(addprefix $(RESULTS)/6_final.,def gds v sdc spef odb) $(ROOT)/flow/picture.tcl
+
+# Hold buffers' share of cell area on the routed layout, and the same check failing under a limit below the figure
+hold-share: handoff
+	python3 scripts/check_hold_share.py --def $(HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	! python3 scripts/check_hold_share.py --def $(HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --max-percent 0.5 > /dev/null
+	@echo "hold share: the bad case fails as it must"
 
 # Full sign-off on the hand-off files
 signoff: handoff
