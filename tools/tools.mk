@@ -29,3 +29,7 @@ EQUIVALENCE_FILES = $(addprefix $(CDP_ROOT)/tools/,eqcheck.sh eqcheck.yaml remov
 # Four-state simulation: the top-level bench and the reset check
 FOUR_STATE_BENCH = $(CDP_ROOT)/tools/poppy_bench.sh
 FOUR_STATE_CHECK = bash $(CDP_ROOT)/tools/poppy_xcheck.sh
+
+# Scan shift simulation of a layout netlist
+# Arguments: netlist, DEF, and --bad to cut a chain
+SCAN_SHIFT = bash $(CDP_ROOT)/tools/poppy_scan.sh
