@@ -129,7 +129,7 @@ DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
 HANDOFF := $(B)/results
 
-.PHONY: cts groute route final gds handoff signoff hold-share
+.PHONY: cts groute route final gds handoff signoff hold-share scan-shift
 
 # Clock tree, then repair against the propagated clocks
 cts: place
@@ -176,6 +176,12 @@ hold-share: handoff
 	! python3 scripts/check_hold_share.py --def $(HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --max-percent 0.5 > /dev/null
 	@echo "hold share: the bad case fails as it must"
+
+# Scan shift through every chain of the routed netlist, and the same simulation failing with one chain cut
+scan-shift: handoff
+	$(SCAN_SHIFT) $(HANDOFF)/6_final.v $(HANDOFF)/6_final.def
+	! $(SCAN_SHIFT) $(HANDOFF)/6_final.v $(HANDOFF)/6_final.def --bad > /dev/null
+	@echo "scan: the cut chain fails as it must"
 
 # Full sign-off on the hand-off files
 signoff: handoff

@@ -48,6 +48,7 @@ not apply.
 | `make place` | Synthesis, floorplan, grid, scan and global placement into `build/flow/` |
 | `make handoff` | Clock tree, routing, fill, GDS and the final DEF, netlist, SPEF and SDC into `build/flow/results/` |
 | `make signoff` | The full sign-off run on the hand-off files |
+| `make scan-shift` | Scan shift simulation through all eight chains of the routed netlist, and the same run failing with one chain cut |
 | `make hold-share` | Hold buffers' share of cell area on the routed layout, and the same check failing under a lower limit |
 | `make bench` | The top-level testbench in Verilator (`make bench-four-state` runs it in the four-state simulator) |
 | `make lint` | Lint of the RTL at 12, 14 and 16 lanes |
