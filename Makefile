@@ -184,5 +184,12 @@ scan-shift: handoff
 	@echo "scan: the cut chain fails as it must"
 
 # Full sign-off on the hand-off files
+# The project's own checks run after it, and every one of them runs whatever the verdict.
 signoff: handoff
-	signoff run signoff/sardoal_cdp.toml --out build/signoff_full
+	status=0; \
+	signoff run signoff/sardoal_cdp.toml --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory hold-share || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
