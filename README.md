@@ -21,7 +21,8 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Cells | at most 62,000 | 35,846 synthesized (33,423 without buffers and ties) | r03 (94dba80) |
 | Starting utilization over the L | 53% | 54.2% after global placement, about 55% routed | r02 (11a8a4a), r03 |
 | Data-net transition | at most 1.0 ns | one pin at 1.193 ns, listed in `signoff/pending` | r03 (94dba80) |
-| Hold buffers | under 8% of cell area | 1.1% (881 cells) | r03 (94dba80) |
+| Hold buffers | under 8% of cell area | 1.10% (881 cells, `make hold-share`) | r03 (94dba80) |
+| Scan | eight chains, each in one clock domain, full scan | 8 chains of 985 to 82 flip-flops shift clean in the routed netlist (`make scan-shift`) | r03 layout, check at a2e0385 |
 | DRC, LVS, antennas, routing | clean | clean (DRC without the kit's extra rules) | r03 (94dba80) |
 | Static IR drop | 3% per rail | 0.068% on VDD, 0.064% on VSS, fed at the TopMetal1 pins | r04 (9097fb4) |
 | Power on the workload | | 57.2 mW | r04 (9097fb4) |
