@@ -57,7 +57,7 @@ commit 4d68d0d.
      - medium
      - Each lane fires with probability 1/16 a word, a mean of one event a cycle. The single port drains one a cycle,
        so the backlog is a driftless random walk and overflows.
-     - The sustained rate is an envelope of at most n + B events in any n words, a word in which both lanes of a pair fire counting one extra, B = 200. Loss beyond it is counted
+     - The sustained rate is an envelope of at most n + B events in any n words, a word in which both lanes of a pair fire counting one extra, B = 128. Loss beyond it is counted
        per lane and tagged on the next record.
      - Workload run with ``FIGURE dropped`` 0, and bench run ``test=overload`` beyond the envelope showing counts and tags.
      - yes

@@ -144,7 +144,7 @@ sample ``16 + k - T(i)`` of word ``w - 1`` where ``k < T(i)``. The lane then loo
 The first such ``k`` in the word is the event's fine time ``f``. Every further rising transition in the same word is
 counted in the lane's ``EXTRA`` counter and otherwise dropped. A lane gives at most one event a word.
 
-Before word 0, and while a lane is disabled, its samples count as 0.
+Before word 0 the samples count as 0. For a lane that is enabled later, see `Register writes`_.
 
 Coincidences
 ------------
@@ -181,9 +181,13 @@ was unpaired (0), in an accepted pair (1) or had two or more partners, or a part
 Trigger
 -------
 
-``trig_vec[i]`` is high for exactly the one cycle that follows rising edge ``k + D(i) + 6`` when the word captured at
-edge ``k`` gives lane ``i`` an event whose trigger bit is set. At all other times it is low. With a coarse delay of 0
-the trigger therefore leaves 6 cycles after its word enters. Events of consecutive words give consecutive high cycles.
+``trig_vec[i]`` is high for exactly the one cycle that follows rising edge ``k + D(i) + 5`` when the word captured at
+edge ``k`` completes a trimmed word of lane ``i`` that gives an event whose trigger bit is set. At all other times it is
+low. Events of consecutive words give consecutive high cycles.
+
+With a coarse delay of 0 the trigger leaves 5 cycles after the word that holds the edge enters, or 6 cycles when the
+edge lies in the last ``T(i)`` samples of a word, which the trim moves into the next trimmed word. The latency is
+therefore at most 6 cycles plus the coarse delay for every trim.
 
 Single record
 -------------
@@ -218,7 +222,7 @@ order of records older than 2\ :sup:`21` words is not specified.
 
 Lanes ``2b`` and ``2b + 1`` share buffer ``b`` of 256 records. No record is dropped while the traffic keeps to the
 envelope: in any ``n`` consecutive aligned words, the events of all lanes, plus one for every word in which both lanes
-of one pair have an event (counted for each such pair), number at most ``n + B``, with ``B = 200``. A record that
+of one pair have an event (counted for each such pair), number at most ``n + B``, with ``B = 128``. A record that
 finds its buffer full is dropped, counted in its lane's ``LOST`` counter, and sets ``STATUS.SLOST`` and the ``LOST``
 bit of the next record written to that buffer.
 
@@ -386,9 +390,11 @@ before ``pready`` rises. An event whose processing spans that cycle may see eith
 words before and after a change that concerns it.
 
 A disabled lane gives no events and no records, and its counters stop. An event that is still in the coarse delay when
-its lane is disabled is discarded. After the lane is enabled again, its first event comes from a word captured at
-least three cycles after the enable took effect, and no word captured before the enable ever gives an event. Change
-``TRIM`` and ``DELAY`` only while the lane is disabled, so that no word is replayed or lost.
+its lane is disabled is discarded. When the lane is enabled again, the first word that it captures serves only as
+sample history. Its first trimmed word that can give an event is the one that the second captured word completes, and
+the sample before that word's sample 0 is a real sample. A level that is already high when the lane is enabled
+therefore gives no event until it falls and rises again, and no word captured before the enable ever gives an event.
+Change ``TRIM`` and ``DELAY`` only while the lane is disabled, so that no word is replayed or lost.
 
 APB access
 ----------

@@ -63,8 +63,8 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``cdp_sram_2p256x32
 Pipeline
 --------
 
-A word captured by the pin register at edge 0 gives its trigger at edge 6, plus the lane's coarse delay ``d``. The
-table gives the edges for ``d`` = 0.
+A word captured by the pin register at edge 0 completes a trimmed word, which gives its trigger at edge 5, plus the
+lane's coarse delay ``d``. The table gives the edges for ``d`` = 0.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +92,13 @@ table gives the edges for ``d`` = 0.
      - The hits of words ``a + 1`` and ``a + 2``, so that each event of word ``a`` and each of its partners has seen every
        partner within its window
    * - 5
-     - Decision
-     - For each event of word ``a``, its partners over the hits of words ``a - 1`` to ``a + 2``, its class, its trigger
-       bit, the single events and the pair frame
-   * - 6
-     - Trigger out
-     - ``trig_vec``, in flip-flops beside the east edge
+     - Decision and trigger
+     - For each event of word ``a``, its partners over the hits of words ``a - 1`` to ``a + 2``, its class, the single
+       events and the pair frame. The trigger bits go straight into the ``trig_vec`` flip-flops beside the east edge
+
+The trim delays a lane by up to 15 samples, so an edge in the last ``T`` samples of a word belongs to the next
+trimmed word, which the following word completes. Such an edge leaves one cycle later than the others, 6 cycles after
+its own word entered, and this is why the trigger flip-flops load from the decision logic with no register between.
 
 Because the window is below 16 samples, every partner of an event lies in its own word or a neighbouring one. A pair
 is multiple when either event has another partner, and the partner of an event in word ``a`` can itself have a partner
@@ -132,9 +133,9 @@ the merger may need a read from the same buffer in that cycle. The buffer stages
 write it only when its four staging places are full, and that write costs the merger at most one read. Since the port
 carries exactly one record a cycle, such a lost cycle is never made up, and it adds one record to the backlog just as
 an extra event does. With the double words counted, the backlog of the whole block stays at or below ``B``, wherever it
-sits. ``B`` = 200 keeps even a backlog that sits in one buffer below its 256 entries, with margin for the staging,
-prefetch and pipeline records. One lane pair firing for 64 words (192 counted events) and all 12 lanes firing for
-8 words (144 counted events) both lie inside this envelope.
+sits. ``B`` = 128, half the depth of a single buffer, keeps a backlog that sits in one buffer well below its 256
+entries, and it also sets the depth of the frame queue (see `Coincidence records`_). One lane pair firing for 64 words
+(192 counted events) and all 12 lanes firing for 7 words (126 counted events) both lie inside this envelope.
 
 Coincidence records
 -------------------

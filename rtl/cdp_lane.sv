@@ -49,8 +49,9 @@ module cdp_lane (
     end
   end
 
-  // The lane state is cleared at the first two edges after an enable, so the first word that can
-  // give an event is captured three cycles after the enable, with zeros before it.
+  // Hold the events off for the first two edges after an enable while the pin register and the
+  // previous word refill. The first word captured then serves only as history, so neither a word
+  // kept from before the enable nor a level that is already high can give an edge.
   assign ready = enable_seen & enable_settled;
   assign clear = ~ready;
   assign live = lane_en & ready;
@@ -66,9 +67,6 @@ module cdp_lane (
   // Pin register and previous word
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_q <= '0;
-      prev_q <= '0;
-    end else if (clear) begin
       pin_q <= '0;
       prev_q <= '0;
     end else begin

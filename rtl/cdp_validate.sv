@@ -230,9 +230,11 @@ module cdp_validate #(
   assign frame_many1 = look2_many_q;
 
   // Trigger bits
+  // The trigger flops take the decision directly, so that an edge that the trim moves into the next
+  // word still leaves within six cycles of its own word.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      trig_d[i] = mode ? (sgl_class[2 * i] | sgl_class[2 * i + 1]) : sgl_class[2 * i];
+      trig_d[i] = mode ? (class_d[2 * i] | class_d[2 * i + 1]) : class_d[2 * i];
     end
   end
 
