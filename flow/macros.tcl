@@ -7,10 +7,10 @@ set side $::cdp_side
 lassign $::cdp_core left low right high
 
 # Spacing between stacked macros
-# Two macros whose pin edges face each other share a channel of 60 um of rows between their 40 um halos.
-# Two macros back to back stand one halo apart.
-set halo 40.0
-set facing [expr {2 * $halo + 60.0}]
+# A pin edge faces a channel of 60 um of rows between two 40 um halos, whether the macro across
+# shows its own pins or its back. Two macros back to back stand one halo apart.
+set halo $::cdp_halo
+set facing $::cdp_facing
 set backing $halo
 set lane_band 150.0
 
@@ -65,7 +65,6 @@ set dual RM_IHPSG13_2P_256x32_c2_bm_bist
 set wide RM_IHPSG13_1P_256x64_c2_bm_bist
 set narrow RM_IHPSG13_1P_256x16_c2_bm_bist
 set dual_width 702.83
-set wide_width 784.48
 set narrow_width 236.8
 set single_height 118.78
 
@@ -96,13 +95,14 @@ set y [cdp_snap_down [expr {$high - $single_height}] 0.42]
 cdp_put $bank_0 $x $y down
 cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
 
-# Coincidence banks, north-east corner of the bend, facing each other
-set x [expr {$right - $wide_width}]
+# Coincidence banks, north-east corner of the bend, both facing south
+# The write and read logic lies south of the stack. The lower bank's pins face it directly, and the
+# upper bank's channel reaches it through the corridor and the mouth left at the east edge.
+lassign [cdp_pair_stack] x lower upper
 set bank_1 [cdp_macro u_pair_buf.u_bank_1.u_macro $wide]
 set bank_0 [cdp_macro u_pair_buf.u_bank_0.u_macro $wide]
-set y [cdp_snap_down [expr {$high - $single_height}] 0.42]
-cdp_put $bank_0 $x $y down
-cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
+cdp_put $bank_0 $x $upper down
+cdp_put $bank_1 $x $lower down
 
 # Halos and count
 set placed 0

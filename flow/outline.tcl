@@ -31,3 +31,24 @@ proc cdp_snap_down {value pitch} {
 proc cdp_snap_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
+
+# Coincidence stack in the north-east corner
+# Both banks face south, and the stack stands clear of the east edge, so the channel in front of the
+# upper bank opens east as well as into the corridor. The pins and the macros take its box from here.
+set ::cdp_halo 40.0
+set ::cdp_facing [expr {2 * $::cdp_halo + 60.0}]
+set ::cdp_pair_mouth 60.0
+
+proc cdp_pair_stack {} {
+  set master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+  set width [expr {[$master getWidth] / double($::cdp_dbu)}]
+  set height [expr {[$master getHeight] / double($::cdp_dbu)}]
+  lassign $::cdp_core left low right high
+  set x [cdp_snap_down [expr {$right - $::cdp_pair_mouth - $width}] 0.48]
+  set upper [cdp_snap_down [expr {$high - $height}] 0.42]
+  set lower [cdp_snap_down [expr {$upper - $::cdp_facing - $height}] 0.42]
+  if {$x - $::cdp_half < $::cdp_facing} {
+    error "outline: the corridor west of the coincidence stack is [expr {$x - $::cdp_half}] um, under $::cdp_facing"
+  }
+  return [list $x $lower $upper]
+}

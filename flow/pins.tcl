@@ -79,10 +79,13 @@ for {set lane $arm_lanes} {$lane < $lanes} {incr lane} {
 }
 
 # Records and trigger on the east edge of the bend, south to north
+# They stop below the coincidence stack's halo, which leaves the mouth beside the stack to its channel.
+lassign [cdp_pair_stack] pair_x pair_low
 set east_pins [concat single_valid [cdp_bits single_data 32] single_ready \
   coinc_valid [cdp_bits coinc_data 64] coinc_ready [cdp_bits trig_vec $lanes]]
 set east_low [expr {$half + 20.0}]
-set east_pitch [expr {($side - $margin - 60.0 - $east_low) / [llength $east_pins]}]
+set east_high [expr {$pair_low - $::cdp_halo - 5.0}]
+set east_pitch [expr {($east_high - $east_low) / [llength $east_pins]}]
 set index 0
 foreach name $east_pins {
   cdp_pin_west_facing $name $side [expr {$east_low + ($index + 0.5) * $east_pitch}]
@@ -90,11 +93,11 @@ foreach name $east_pins {
 }
 
 # APB, resets and test pins on the north edge, west to east
-# They sit between the histogram stack, which ends at the middle, and the coincidence stack in the north-east corner.
+# They sit in the corridor between the histogram stack, which ends at the middle, and the coincidence stack.
 set north_pins [concat pclk presetn [cdp_bits paddr 12] psel penable pwrite [cdp_bits pwdata 32] \
   [cdp_bits prdata 32] pready pslverr rst_n scan_en test_mode [cdp_bits scan_in 8] [cdp_bits scan_out 8]]
 set north_low [expr {$half + 5.0}]
-set north_high [expr {$side - $margin - 784.48 - 5.0}]
+set north_high [expr {$pair_x - 5.0}]
 set north_pitch [expr {($north_high - $north_low) / [llength $north_pins]}]
 set index 0
 foreach name $north_pins {

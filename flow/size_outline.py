@@ -14,8 +14,10 @@ MARGIN = 10.08
 BAND = 2.0
 LANE_BAND = 150.0
 DUAL_HEIGHT = 136.97
+WIDE_WIDTH = 784.48
 FACING = 140.0
 BACKING = 40.0
+MOUTH = 60.0
 
 
 def cell_areas(path):
@@ -63,7 +65,8 @@ def main():
     arm = sum(count for name, (count, _) in macros.items() if name.startswith("RM_IHPSG13_2P")) // 2
     stack = arm * DUAL_HEIGHT + (arm // 2) * FACING + ((arm - 1) // 2) * BACKING
     floor = 2 * (LANE_BAND + stack + MARGIN)
-    chosen = math.ceil(max(side, floor) / 50.0) * 50
+    bend = 2 * (MARGIN + FACING + WIDE_WIDTH + MOUTH)
+    chosen = math.ceil(max(side, floor, bend) / 50.0) * 50
     print(f"all cells {total}")
     print(f"logic cells {total - buffers} (buffers and ties aside)")
     print(f"flops {flops}")
@@ -71,6 +74,7 @@ def main():
     print(f"cell area {cell_area:.0f} um2, scan twins add {growth:.0f} um2")
     print(f"side for {UTILIZATION:.0%} of the L core {side:.0f} um")
     print(f"side for the north-west stack {floor:.0f} um")
+    print(f"side for the corridor, the coincidence stack and its east mouth {bend:.0f} um")
     print(f"side rounded up to 50 um {chosen}")
 
 
