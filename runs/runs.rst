@@ -49,3 +49,12 @@ Runs
      - as run 03
      - 0
      - as run 03
+   * - `r05 <r05_floorplan.rst>`_
+     - cfbcf78 (RTL 9445f8d)
+     - detailed route, GDS, sign-off timing, layout, decks and logic
+     - +1.203
+     - 0
+     - +0.068 (fast corner)
+     - 2 edges, 3 tracks at global route
+     - 0
+     - as run 03
