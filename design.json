@@ -57,11 +57,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=chain",
-      "+test=burst",
+      "+test=chain+trim",
+      "+test=burst+pair_burst",
       "+test=overload",
-      "+test=multiple",
-      "+test=disable",
+      "+test=multiple+frame_burst",
+      "+test=disable+reenable",
       "+test=order",
       "+test=resets",
       "+test=registers",

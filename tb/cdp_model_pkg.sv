@@ -9,6 +9,7 @@ package cdp_model_pkg;
   localparam int BINS = 32;
   localparam longint COARSE_MOD = 64'd1 << 21;
   localparam int RING = 32;
+  localparam int ENVELOPE_B = 128;
 
   // error log shared by the bench, the sampler and the model
   int unsigned error_count = 0;
@@ -47,7 +48,7 @@ package cdp_model_pkg;
 
   pulse_list pulses[LANES];
 
-  // Trigger bits owed to one lane: aligned word, and the capture word where the coarse delay is 0 (else -1)
+  // Trigger bits owed to one lane: aligned word, and the word that held the edge plus the coarse delay
   class trigger_list;
     longint aligned[$];
     longint capture[$];
@@ -147,6 +148,7 @@ package cdp_model_pkg;
   typedef struct {
     longint frame;
     bit     same_word;
+    bit     alone;
     int     lane;
     int     bin;
   } hist_offer_t;
@@ -221,10 +223,16 @@ package cdp_model_pkg;
     int          missed_hi;
     hist_offer_t hist_pending[$];
     int          hist_offered;
+    int          hist_slack;
+    int          hist_slack_found;
+    bit          hist_ledger_valid;
+    int          queue_load;
+    int          queue_load_prev;
 
     // lane front ends
     bit [15:0] prev_raw[LANES];
     bit        prev_last[LANES];
+    bit [15:0] pin_word[LANES];
     bit        optional_lane[LANES];
     int        optional_group[LANES];
 
@@ -233,6 +241,7 @@ package cdp_model_pkg;
     bit [LANES-1:0] ring_valid[RING];
     int             ring_fine[RING][LANES];
     bit             ring_opt[RING][LANES];
+    bit             ring_late[RING][LANES];
     int             ring_group[RING][LANES];
     longint         trig_tag[RING];
     bit [LANES-1:0] trig_bits[RING];
@@ -243,8 +252,13 @@ package cdp_model_pkg;
     single_t exp_single[$];
     frame_c  exp_frame[$];
 
+    // event envelope: backlog of counted events over one a word, and its peak
+    int     envelope_backlog;
+    int     envelope_peak;
+
     // scoreboard state
     bit     allow_single_drop;
+    bit     allow_frame_drop;
     bit     buffer_pending_lost[BUFFERS];
     bit     group_skipped[int];
     frame_c open_frame;
@@ -276,7 +290,11 @@ package cdp_model_pkg;
       missed_lo = 0;
       missed_hi = 0;
       hist_offered = 0;
+      hist_slack = 0;
+      hist_slack_found = 0;
+      hist_ledger_valid = 1'b1;
       allow_single_drop = 1'b0;
+      allow_frame_drop = 1'b1;
       singles_expected = 0;
       singles_delivered = 0;
       singles_dropped = 0;
@@ -292,6 +310,8 @@ package cdp_model_pkg;
     // Reset of the core domain: everything but the histogram bins.
     function void core_reset();
       hist_resolve();
+      if (missed_lo != missed_hi)
+        hist_ledger_valid = 1'b0;
       mode = 1'b0;
       hist_en = 1'b0;
       window = 4;
@@ -310,6 +330,7 @@ package cdp_model_pkg;
         lost[lane] = 0;
         prev_raw[lane] = '0;
         prev_last[lane] = 1'b0;
+        pin_word[lane] = '0;
         optional_lane[lane] = 1'b0;
         optional_group[lane] = 0;
         trig_list[lane] = new();
@@ -321,6 +342,10 @@ package cdp_model_pkg;
         ring_valid[s] = '0;
       end
       last_word = -1;
+      queue_load = 0;
+      queue_load_prev = 0;
+      envelope_backlog = 0;
+      envelope_peak = 0;
       exp_single.delete();
       exp_frame.delete();
       for (int b = 0; b < BUFFERS; b++)
@@ -395,7 +420,8 @@ package cdp_model_pkg;
       int        s;
       last_word = w;
       for (int lane = 0; lane < LANES; lane++) begin
-        raw = lane_en[lane] ? 16'(word[16*lane +: 16]) : 16'h0;
+        pin_word[lane] = 16'(word[16*lane +: 16]);
+        raw = lane_en[lane] ? pin_word[lane] : 16'h0;
         if ($isunknown(word[16*lane +: 16]) && lane_en[lane])
           report_error($sformatf("model: unknown sample word on lane %0d", lane));
         both = {raw, prev_raw[lane]};
@@ -421,6 +447,7 @@ package cdp_model_pkg;
           ring_valid[s][lane] = 1'b1;
           ring_fine[s][lane] = first;
           ring_opt[s][lane] = optional_lane[lane];
+          ring_late[s][lane] = first < trim[lane];
           ring_group[s][lane] = optional_group[lane];
         end
       end
@@ -446,13 +473,20 @@ package cdp_model_pkg;
       longint  ref_time;
       longint  other_time;
       hist_offer_t offer;
+      bit          quiet;
+      int          offers;
 
       bits = '0;
       s = slot(a);
       trig_tag[s] = a;
       trig_bits[s] = '0;
-      if (ring_tag[s] != a || ring_valid[s] == '0)
+      envelope_step(a);
+      quiet = queue_load == 0 && queue_load_prev == 0;
+      offers = 0;
+      if (ring_tag[s] != a || ring_valid[s] == '0) begin
+        queue_step(0);
         return;
+      end
       gather(a);
       frame = new();
       frame.word = a;
@@ -474,7 +508,7 @@ package cdp_model_pkg;
         if (mode ? (n >= 1) : (cls == 1)) begin
           bits[i] = 1'b1;
           trig_list[i].aligned.push_back(a);
-          trig_list[i].capture.push_back(delay[i] == 0 ? a : -1);
+          trig_list[i].capture.push_back(a - longint'(ring_late[s][i]));
         end
         if (ring_opt[s][i] && n > 0)
           report_error($sformatf("model: optional event of lane %0d in word %0d has partners", i, a));
@@ -524,8 +558,10 @@ package cdp_model_pkg;
               end
               offer.frame = a;
               offer.same_word = (y == 2);
+              offer.alone = quiet;
               offer.bin = int'(other_time - ref_time) + 16;
               hist_offer(offer);
+              offers++;
             end
           end
         end
@@ -534,6 +570,11 @@ package cdp_model_pkg;
         exp_single.push_back(word_singles[k]);
         singles_expected++;
       end
+      // a pair shares its frame with others, so its place and cycle in the stream are free
+      if (frame.pairs.size() > 1)
+        for (int k = hist_pending.size() - offers; k < hist_pending.size(); k++)
+          hist_pending[k].alone = 1'b0;
+      queue_step(frame.pairs.size());
       if (frame.pairs.size() > 0) begin
         frame.must_keep = exp_frame.size() == 0 && open_frame == null;
         exp_frame.push_back(frame);
@@ -543,6 +584,32 @@ package cdp_model_pkg;
       trig_bits[s] = bits;
       if (a >= 0)
         trig_expected_count += $countones(bits);
+    endfunction
+
+    // Track the pairs that the frame queue could still hold, with one sent a cycle at the least.
+    function void queue_step(int pairs);
+      queue_load_prev = queue_load;
+      queue_load += pairs - 1;
+      if (queue_load < 0)
+        queue_load = 0;
+    endfunction
+
+    // Count the events of word a, one more for each buffer whose two lanes both fire, against one a word.
+    function void envelope_step(longint a);
+      int             s;
+      int             counted;
+      bit [LANES-1:0] valid;
+      s = slot(a);
+      valid = (ring_tag[s] == a) ? ring_valid[s] : '0;
+      counted = $countones(valid);
+      for (int b = 0; b < BUFFERS; b++)
+        if (valid[2 * b] && valid[2 * b + 1])
+          counted++;
+      envelope_backlog += counted - 1;
+      if (envelope_backlog < 0)
+        envelope_backlog = 0;
+      if (envelope_backlog > envelope_peak)
+        envelope_peak = envelope_backlog;
     endfunction
 
     function bit [LANES-1:0] trig_for(longint a);
@@ -568,6 +635,11 @@ package cdp_model_pkg;
           prev_raw[lane] = '0;
           prev_last[lane] = 1'b0;
         end
+        // take the word on the pins as history, so a level already high gives no edge
+        if (!lane_en[lane] && value[lane]) begin
+          prev_raw[lane] = pin_word[lane];
+          prev_last[lane] = pin_word[lane][15 - trim[lane]];
+        end
       end
       lane_en = value;
     endfunction
@@ -580,14 +652,20 @@ package cdp_model_pkg;
     // Histogram
 
     function void hist_add(int lane, int bin, int lo_step, int hi_step);
-      if (!hist_known[lane][bin])
+      if (!hist_known[lane][bin]) begin
+        if (hi_step != lo_step)
+          hist_ledger_valid = 1'b0;
         return;
+      end
       hist_lo[lane][bin] += lo_step;
       hist_hi[lane][bin] += hi_step;
       if (hist_lo[lane][bin] > 65535)
         hist_lo[lane][bin] = 65535;
-      if (hist_hi[lane][bin] > 65535)
+      if (hist_hi[lane][bin] > 65535) begin
         hist_hi[lane][bin] = 65535;
+        if (hi_step != lo_step)
+          hist_ledger_valid = 1'b0;
+      end
     endfunction
 
     function void hist_offer(hist_offer_t offer);
@@ -597,35 +675,41 @@ package cdp_model_pkg;
       hist_offered++;
     endfunction
 
-    // Pairs closer than three frames can meet in the two-cycle update, and a pair spanning two words may be
-    // offered with either word, so such a cluster is resolved exactly only when all its pairs lie within one word.
+    // Offers closer than three frames form a cluster. Only the first offer of a cluster is known to be binned, and
+    // only when it is alone in its frame and the frame queue was empty, because the cycle in which each pair reaches
+    // the histogram, and which of two pairs of one cycle comes first, are free. Every other offer is binned or
+    // missed, and the ledger checks that bins and HIST_MISSED add up to the offers.
     function void hist_resolve();
-      bit     exact;
-      longint taken;
-      exact = 1'b1;
-      foreach (hist_pending[k])
-        if (!hist_pending[k].same_word)
-          exact = 1'b0;
-      if (hist_pending.size() == 1)
-        exact = 1'b1;
-      taken = -1000;
+      bit sure;
       foreach (hist_pending[k]) begin
-        if (exact) begin
-          if (hist_pending[k].frame >= taken + 2) begin
-            hist_add(hist_pending[k].lane, hist_pending[k].bin, 1, 1);
-            taken = hist_pending[k].frame;
-          end
-          else begin
-            missed_lo++;
-            missed_hi++;
-          end
-        end
+        sure = k == 0 && hist_pending[k].alone && (hist_pending.size() == 1 || hist_pending[k].same_word);
+        if (sure)
+          hist_add(hist_pending[k].lane, hist_pending[k].bin, 1, 1);
         else begin
           hist_add(hist_pending[k].lane, hist_pending[k].bin, 0, 1);
           missed_hi++;
+          hist_slack++;
         end
       end
       hist_pending.delete();
+    endfunction
+
+    // Once every bin and HIST_MISSED have been read, the counts found above the lower bounds must equal the
+    // offers whose outcome was free.
+    function void hist_balance();
+      hist_resolve();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int bin = 0; bin < BINS; bin++)
+          if (hist_known[lane][bin] && hist_lo[lane][bin] != hist_hi[lane][bin])
+            report_error($sformatf("bench: histogram balance with bin %0d of lane %0d unread", bin, lane));
+      if (missed_lo != missed_hi)
+        report_error("bench: histogram balance with HIST_MISSED unread");
+      if (hist_ledger_valid && hist_slack_found != hist_slack)
+        report_error($sformatf("histogram: %0d pairs found in the bins and HIST_MISSED, %0d offered", hist_slack_found,
+                               hist_slack));
+      hist_slack = 0;
+      hist_slack_found = 0;
+      hist_ledger_valid = 1'b1;
     endfunction
 
     // Registers
@@ -687,6 +771,8 @@ package cdp_model_pkg;
         pair_drops = 0;
       else if (addr == REG_HIST_MISSED) begin
         hist_resolve();
+        if (missed_lo != missed_hi)
+          hist_ledger_valid = 1'b0;
         missed_lo = 0;
         missed_hi = 0;
       end
@@ -708,6 +794,8 @@ package cdp_model_pkg;
       else if (addr >= REG_HIST) begin
         index = (addr - REG_HIST) / 4;
         hist_resolve();
+        if (hist_lo[index / 32][index % 32] != hist_hi[index / 32][index % 32])
+          hist_ledger_valid = 1'b0;
         hist_known[index / 32][index % 32] = 1'b1;
         hist_lo[index / 32][index % 32] = int'(data[15:0]);
         hist_hi[index / 32][index % 32] = int'(data[15:0]);
@@ -776,11 +864,13 @@ package cdp_model_pkg;
       int        index;
       addr = {address[11:2], 2'b00};
       if (addr == REG_HIST_MISSED) begin
+        hist_slack_found += int'(data[15:0]) - missed_lo;
         missed_lo = int'(data[15:0]);
         missed_hi = int'(data[15:0]);
       end
       else if (addr >= REG_HIST) begin
         index = (addr - REG_HIST) / 4;
+        hist_slack_found += int'(data[15:0]) - hist_lo[index / 32][index % 32];
         hist_known[index / 32][index % 32] = 1'b1;
         hist_lo[index / 32][index % 32] = int'(data[15:0]);
         hist_hi[index / 32][index % 32] = int'(data[15:0]);
@@ -934,7 +1024,10 @@ package cdp_model_pkg;
     // Coincidence record scoreboard
 
     function void drop_frame(frame_c frame);
-      if (frame.must_keep)
+      if (!allow_frame_drop)
+        report_error($sformatf("frame of word %0d (%0d pairs) dropped or out of order inside the envelope",
+                               frame.word, frame.pairs.size()));
+      else if (frame.must_keep)
         report_error($sformatf("frame of word %0d (%0d pairs), decided at an empty queue, missing or out of order",
                                frame.word, frame.pairs.size()));
       pair_drops++;

@@ -2,20 +2,21 @@
 # Build and run the top-level testbench
 #
 # usage: tb/run_bench.sh [--four-state] [TEST ...]
-#   with no TEST every run below is made; --four-state runs the same tests in the four-state simulator
+#   With no TEST every run below is made. A TEST such as chain+trim runs both tests in one simulation, as the
+#   sign-off's runs do. --four-state runs the same tests in the four-state simulator. BENCH_OUT moves the output.
 set -u
 
 cd "$(dirname "$0")/.."
-tests_all="workload chain burst overload multiple disable order resets registers histogram backpressure random"
+tests_all="workload chain trim burst pair_burst overload multiple frame_burst disable reenable order resets registers histogram backpressure random"
 period_ns=7.35
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 
 four_state=0
 tests=""
 for arg in "$@"; do
   case "$arg" in
     --four-state) four_state=1 ;;
-    -h|--help) sed -n '4,5p' "$0"; exit 0 ;;
+    -h|--help) sed -n '4,6p' "$0"; exit 0 ;;
     *) tests="$tests $arg" ;;
   esac
 done

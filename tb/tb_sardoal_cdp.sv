@@ -93,6 +93,7 @@ module tb_sardoal_cdp;
   longint      idle_cycles;
   int          latency_max;
   longint      latency_count;
+  longint      latency_seen[9];
   longint      last_stop[LANES];
   longint      last_pulse_word;
   int          traffic_kind;
@@ -181,25 +182,28 @@ module tb_sardoal_cdp;
     bit [LANES-1:0] expected;
     longint         aligned;
     trigger_list    list;
-    aligned = edge_count - k0 - 6;
+    int             latency;
+    aligned = edge_count - k0 - 5;
     expected = core_live ? model.trig_for(aligned) : '0;
     if (trig_vec !== expected)
       report_error($sformatf("trig_vec %04h, expected %04h (aligned word %0d)", trig_vec, expected, aligned));
-    // trigger latency of events at coarse delay 0, from the pin register to the trigger bit
+    // Measure each trigger from the edge that captured the raw word holding its rise, less the coarse delay.
     for (int lane = 0; lane < LANES; lane++) begin
       if (trig_vec[lane] !== 1'b1 || !core_live)
         continue;
       list = model.trig_list[lane];
-      while (list.aligned.size() > 0 && list.aligned[0] < aligned - 8) begin
+      while (list.aligned.size() > 0 && list.aligned[0] < aligned) begin
         void'(list.aligned.pop_front());
         void'(list.capture.pop_front());
       end
-      if (list.aligned.size() > 0) begin
-        if (list.capture[0] >= 0) begin
-          latency_count++;
-          if (edge_count - (k0 + list.capture[0]) > latency_max)
-            latency_max = int'(edge_count - (k0 + list.capture[0]));
-        end
+      if (list.aligned.size() > 0 && list.aligned[0] == aligned) begin
+        latency = int'(edge_count - (k0 + list.capture[0]));
+        latency_count++;
+        latency_seen[latency < 8 ? latency : 8]++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > 6)
+          report_error($sformatf("lane %0d trigger %0d cycles after its raw word, at most 6", lane, latency));
         void'(list.aligned.pop_front());
         void'(list.capture.pop_front());
       end
@@ -328,12 +332,13 @@ module tb_sardoal_cdp;
     if (model.lane_en == '0)
       return;
     if (traffic_kind == TRAFFIC_STEADY) begin
-      // a lane fired in one of the last two words could land twice in one trimmed word
+      // Place one event in each aligned word, so that lanes of different delays keep to the envelope. Skip the
+      // lanes of the last two words, whose pulses could run into the new one.
       for (int attempt = 0; attempt < 16; attempt++) begin
         lane = random_range(0, LANES - 1);
         if (!model.lane_en[lane] || lane == recent_lane[0] || lane == recent_lane[1])
           continue;
-        if (pulse_raw(lane, now_word() + 4, random_range(0, 15), random_range(1, 3)))
+        if (event_at(lane, 16 * (now_word() + 12) + random_range(0, 15), random_range(1, 3)))
           break;
       end
       recent_lane[1] = recent_lane[0];
@@ -576,6 +581,30 @@ module tb_sardoal_cdp;
       apb_check(hist_address(lane, bin));
   endtask
 
+  // Envelope bookkeeping for runs that must lose nothing
+
+  task automatic settle_envelope();
+    while (sampler_last_word < last_pulse_word + 12)
+      @(negedge clk);
+    while (model.envelope_backlog > 0)
+      @(negedge clk);
+    model.envelope_peak = 0;
+  endtask
+
+  // Balance the histogram once every bin and HIST_MISSED have been read.
+  function automatic void balance_histogram();
+    model.hist_resolve();
+    phase($sformatf("histogram: %0d pairs offered, %0d of them binned or missed by timing", model.hist_offered,
+                    model.hist_slack));
+    model.hist_balance();
+  endfunction
+
+  function automatic void expect_envelope(string what);
+    phase($sformatf("%s: envelope backlog peaked at %0d of %0d", what, model.envelope_peak, ENVELOPE_B));
+    if (model.envelope_peak > ENVELOPE_B)
+      report_error($sformatf("bench: %s left the envelope, backlog %0d", what, model.envelope_peak));
+  endfunction
+
   // Workload: one event a word, then a coincidence backlog
 
   task automatic test_workload();
@@ -593,6 +622,7 @@ module tb_sardoal_cdp;
     setup_random_lanes('1, 7, 4);
     set_ctrl(1'b0, random_range(4, 15));
     wait_words(20);
+    settle_envelope();
     traffic_kind = TRAFFIC_STEADY;
     wait_words(400);
     moves = single_moves;
@@ -643,6 +673,7 @@ module tb_sardoal_cdp;
     phase($sformatf("coincidence records %0d in %0d cycles", coinc_moves - moves, coinc_last_edge - first_edge + 1));
 
     drain();
+    expect_envelope("workload");
     check_counters();
     check_config();
     if (single_rate < 0.99)
@@ -650,7 +681,7 @@ module tb_sardoal_cdp;
     if (coinc_rate < 0.99)
       report_error($sformatf("coincidence record rate %0.4f with a backlog waiting", coinc_rate));
     if (latency_count == 0)
-      report_error("no trigger at coarse delay 0 was seen");
+      report_error("no trigger was seen");
     $display("FIGURE single_rate %0.4f", single_rate);
     $display("FIGURE coinc_rate %0.4f", coinc_rate);
     $display("FIGURE dropped %0d", model.singles_dropped + model.pairs_dropped);
@@ -736,15 +767,18 @@ module tb_sardoal_cdp;
 
   task automatic test_burst();
     longint a;
-    phase("all lanes for 8 words, no partners");
+    phase("all lanes for 7 words, no partners");
     setup_random_lanes('1, 0);
     set_ctrl(1'b0, 0);
     wait_words(20);
+    settle_envelope();
     a = now_word() + 6;
-    for (longint w = a; w < a + 8; w++)
+    for (longint w = a; w < a + 7; w++)
       for (int lane = 0; lane < LANES; lane++)
         must_event(lane, 16 * w + random_range(1, 15), 1);
     drain();
+    expect_envelope("all lanes for 7 words");
+    settle_envelope();
     phase("lanes 0 and 1 for 64 words");
     a = now_word() + 6;
     for (longint w = a; w < a + 64; w++) begin
@@ -752,6 +786,8 @@ module tb_sardoal_cdp;
       must_event(1, 16 * w + random_range(1, 15), 1);
     end
     drain();
+    expect_envelope("lanes 0 and 1 for 64 words");
+    settle_envelope();
     phase("the top lane pair for 64 words with delay 5");
     begin
       int trims[LANES];
@@ -762,20 +798,24 @@ module tb_sardoal_cdp;
       end
       setup_lanes('1, trims, delays);
     end
+    settle_envelope();
     a = now_word() + 12;
     for (longint w = a; w < a + 64; w++) begin
       must_event(TOP_LANE - 1, 16 * w + random_range(1, 15), 1);
       must_event(TOP_LANE, 16 * w + random_range(1, 15), 1);
     end
     drain();
-    phase("all lanes for 8 words, lane pairs coincident, window 1");
+    expect_envelope("the top lane pair for 64 words");
+    phase("all lanes for 7 words, lane pairs coincident, window 1");
     set_ctrl(1'b0, 1);
     wait_words(20);
+    settle_envelope();
     a = now_word() + 12;
-    for (longint w = a; w < a + 8; w++)
+    for (longint w = a; w < a + 7; w++)
       for (int lane = 0; lane < LANES; lane++)
         must_event(lane, 16 * w + 2 * (lane / 2), 1);
     drain();
+    expect_envelope("all lanes for 7 words with pairs");
     check_counters();
     if (model.singles_dropped != 0)
       report_error("records lost inside the envelope");
@@ -834,6 +874,26 @@ module tb_sardoal_cdp;
       @(negedge clk);
     drain();
     phase($sformatf("%0d more single records dropped", model.singles_dropped - dropped_before));
+    check_counters();
+
+    phase("every lane every word for 320 words with single_ready low: each buffer drops on both lanes");
+    single_ready_pct = 0;
+    a = now_word() + 6;
+    for (longint w = a; w < a + 320; w++)
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        must_event(lane, 16 * w + ((w % 2 == 0) ? random_range(0, 7) : random_range(8, 14)), 1);
+        must_event(lane + 1, 16 * w + ((w % 2 == 0) ? random_range(8, 15) : random_range(1, 7)), 1);
+      end
+    while (now_word() < a + 340)
+      @(negedge clk);
+    single_ready_pct = 100;
+    drain();
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.lost[lane] == 0)
+        report_error($sformatf("bench: lane %0d lost nothing in the overflow of every buffer", lane));
+    check_counters();
+    phase("every LOST counter clears on a write");
+    clear_counters();
     check_counters();
 
     phase("traffic inside the envelope again, no loss");
@@ -1010,6 +1070,7 @@ module tb_sardoal_cdp;
       setup_random_lanes('1, 7);
       set_ctrl(random32() % 2, (segment == 0) ? 0 : random_range(1, 15));
       wait_words(20);
+      settle_envelope();
       phase($sformatf("segment %0d: window %0d, both lanes of a buffer in one word", segment, model.window));
       for (int n = 0; n < 150; n++) begin
         a = now_word() + 12;
@@ -1019,8 +1080,10 @@ module tb_sardoal_cdp;
         void'(event_at(2 * buffer + 1, 16 * a + (chance(25) ? fine : random_range(0, 15)), 1));
         if (chance(30))
           void'(event_at(random_range(0, LANES - 1), 16 * a + random_range(0, 15), 1));
-        wait_words(2);
+        wait_words(3);
       end
+      expect_envelope("pairs every third word");
+      settle_envelope();
       phase("the same in consecutive words");
       for (int n = 0; n < 60; n++) begin
         a = now_word() + 12;
@@ -1030,6 +1093,7 @@ module tb_sardoal_cdp;
         wait_words(1);
       end
       wait_words(40);
+      expect_envelope($sformatf("segment %0d", segment));
     end
     drain();
     check_counters();
@@ -1441,6 +1505,7 @@ module tb_sardoal_cdp;
       check_counters();
       for (int lane = 0; lane < LANES; lane++)
         check_bins(lane);
+      balance_histogram();
     end
 
     phase("a bin stops at 65535");
@@ -1467,6 +1532,7 @@ module tb_sardoal_cdp;
     check_counters();
     for (int lane = 0; lane < LANES; lane++)
       check_bins(lane);
+    balance_histogram();
     apb_write(REG_HIST_MISSED, 32'h0);
     apb_check(REG_HIST_MISSED);
 
@@ -1549,7 +1615,446 @@ module tb_sardoal_cdp;
     check_bins(1);
   endtask
 
+  // Fine trim: edges early and late in their raw words, triggers cycle-exact, latency from the raw word
+
+  task automatic trim_group(int lanes[$], longint w, int sample, int width);
+    foreach (lanes[n])
+      if (!pulse_raw(lanes[n], w, sample, width))
+        report_error($sformatf("bench: could not schedule lane %0d at raw word %0d sample %0d", lanes[n], w, sample));
+  endtask
+
+  // Expect lane's trigger bit at exactly the edge given, and low at the edges either side.
+  task automatic expect_trigger_edge(int lane, longint trigger_edge);
+    while (edge_count < trigger_edge - 1)
+      @(negedge clk);
+    if (trig_vec[lane] !== 1'b0)
+      report_error($sformatf("lane %0d trigger one cycle early", lane));
+    @(negedge clk);
+    if (trig_vec[lane] !== 1'b1)
+      report_error($sformatf("lane %0d trigger missing at edge %0d after word 0", lane, trigger_edge - k0));
+    @(negedge clk);
+    if (trig_vec[lane] !== 1'b0)
+      report_error($sformatf("lane %0d trigger longer than one cycle", lane));
+  endtask
+
+  task automatic test_trim();
+    int     trims[LANES] = '{15, 15, 1, 8, 15, 0, 8, 1, 15, 12, 3, 15};
+    int     delays[LANES];
+    int     late[6] = '{15, 14, 12, 9, 8, 5};
+    int     early[4] = '{0, 1, 2, 6};
+    int     lanes[$];
+    int     sample;
+    int     lane;
+    longint w;
+
+    for (int n = 0; n < LANES; n++)
+      delays[n] = 0;
+    setup_lanes('1, trims, delays);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+
+    phase("lanes 0 and 1 at trim 15: a late edge leaves 6 cycles after its word, an early one 5");
+    w = now_word() + 6;
+    trim_group('{0, 1}, w, 9, 2);
+    expect_trigger_edge(0, k0 + w + 6);
+    w = now_word() + 6;
+    trim_group('{0, 1}, w, 0, 2);
+    expect_trigger_edge(1, k0 + w + 5);
+    wait_words(8);
+
+    phase("flag mode, window 15: coincident raw edges on lanes of trims 0, 1, 3, 8, 12 and 15");
+    for (int round = 0; round < 3; round++) begin
+      foreach (late[k]) begin
+        lanes.delete();
+        while (lanes.size() < 2 + round) begin
+          lane = random_range(0, LANES - 1);
+          if (!(lane inside {lanes}))
+            lanes.push_back(lane);
+        end
+        trim_group(lanes, now_word() + 6, late[k], random_range(1, 3));
+        wait_words(4);
+      end
+      foreach (early[k]) begin
+        lanes.delete();
+        while (lanes.size() < 2 + round) begin
+          lane = random_range(0, LANES - 1);
+          if (!(lane inside {lanes}))
+            lanes.push_back(lane);
+        end
+        trim_group(lanes, now_word() + 6, early[k], random_range(1, 3));
+        wait_words(4);
+      end
+    end
+
+    phase("edges that the trim moves across the boundary, and two in one trimmed word");
+    for (int n = 0; n < 8; n++) begin
+      w = now_word() + 6;
+      // lane 2 (trim 1) rises at raw sample 15 and lane 7 (trim 1) at 14: fine 0 and 15 of neighbouring words
+      void'(pulse_raw(2, w, 15, 1));
+      void'(pulse_raw(7, w, 14, 1));
+      // lane 3 (trim 8): raw samples 12 and 15 both land in the next trimmed word, so one is an extra
+      void'(pulse_raw(3, w, 12, 1));
+      void'(pulse_raw(3, w, 15, 1));
+      // lane 6 (trim 8): raw samples 2 and 12 land in two trimmed words
+      void'(pulse_raw(6, w, 2, 1));
+      void'(pulse_raw(6, w, 12, 1));
+      // lane 9 (trim 12) three raw samples after lane 4 (trim 15): equal trimmed times
+      sample = random_range(0, 12);
+      void'(pulse_raw(9, w, sample + 3, 1));
+      void'(pulse_raw(4, w, sample, 1));
+      wait_words(5);
+    end
+
+    phase("reject mode, window 4: accepted pairs of equal trims at late and early samples");
+    wait_words(10);
+    set_ctrl(1'b0, 4);
+    wait_words(20);
+    for (int n = 0; n < 30; n++) begin
+      sample = (n % 2 == 0) ? late[n % 6] : early[n % 4];
+      w = now_word() + 6;
+      case (n % 4)
+        0: trim_group('{0, 1}, w, sample, 1);
+        1: trim_group('{2, 7}, w, sample, 2);
+        2: trim_group('{3, 6}, w, sample, 1);
+        default: trim_group('{8, 11}, w, sample, 3);
+      endcase
+      wait_words(4);
+    end
+    drain();
+    check_counters();
+
+    phase($sformatf("%0d triggers: %0d at 5 cycles, %0d at 6, latest %0d", latency_count, latency_seen[5],
+                    latency_seen[6], latency_max));
+    if (latency_seen[6] == 0 || latency_seen[5] == 0)
+      report_error("trim run saw no trigger at 6 cycles or none at 5");
+    $display("FIGURE trigger_latency %0d", latency_max);
+  endtask
+
+  // One lane pair at the envelope's limit: 64 words of two events, 192 counted
+
+  task automatic check_no_loss(string what);
+    bit [31:0] data;
+    apb_read(REG_PAIR_DROPS, data);
+    if (data[15:0] != 0)
+      report_error($sformatf("%s: PAIR_DROPS %0d", what, data[15:0]));
+    apb_read(REG_STATUS, data);
+    if (data[2:0] != 0)
+      report_error($sformatf("%s: STATUS %0h", what, data[2:0]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_read(REG_LOST + 12'(16 * lane), data);
+      if (data[15:0] != 0)
+        report_error($sformatf("%s: LOST[%0d] %0d", what, lane, data[15:0]));
+    end
+  endtask
+
+  task automatic pair_burst_case(int low_lane, int window, bit mode);
+    longint a;
+    int     fine;
+    int     other;
+    settle_envelope();
+    a = now_word() + 12;
+    for (longint w = a; w < a + 64; w++) begin
+      case (w % 4)
+        0: begin
+          fine = random_range(1, 15);
+          other = fine;
+        end
+        1: begin
+          fine = random_range(8, 15);
+          other = random_range(1, fine - 1);
+        end
+        default: begin
+          fine = random_range(1, 15);
+          other = random_range(1, 15);
+        end
+      endcase
+      if (window > 0) begin
+        fine = random_range(3, 12);
+        other = fine + random_range(-(window - 1), window - 1);
+      end
+      must_event(low_lane, 16 * w + fine, 1);
+      must_event(low_lane + 1, 16 * w + other, 1);
+    end
+    drain();
+    expect_envelope($sformatf("lanes %0d and %0d for 64 words", low_lane, low_lane + 1));
+    if (model.envelope_peak != ENVELOPE_B)
+      report_error($sformatf("bench: burst reached %0d, not the envelope's limit", model.envelope_peak));
+  endtask
+
+  // A buffer with a backlog drains at one record a cycle. A double word that finds room in the staging costs no
+  // read, and the merger never waits on a buffer whose records on their way are newer than the head it holds.
+  task automatic expect_busy_port(longint from_word, longint to_word, string what);
+    int idle;
+    while (now_word() < from_word)
+      @(negedge clk);
+    idle = 0;
+    while (now_word() < to_word) begin
+      @(negedge clk);
+      if (single_valid !== 1'b1) begin
+        idle++;
+        if (idle <= 3)
+          report_error($sformatf("%s: single port idle at word %0d with %0d records waiting", what, now_word(),
+                                 model.exp_single.size()));
+      end
+    end
+    if (idle > 0)
+      phase($sformatf("%s: %0d idle cycles", what, idle));
+  endtask
+
+  task automatic busy_port_case(int buffer, int other);
+    longint a;
+    int     low;
+    low = 2 * buffer;
+    settle_envelope();
+    a = now_word() + 14;
+    phase($sformatf("backlog in buffer %0d from word %0d", buffer, a));
+    // backlog of about 80 records, whose reads wait behind the port B writes until the burst ends
+    for (longint w = a; w < a + 40; w++) begin
+      must_event(low, 16 * w + random_range(1, 15), 1);
+      must_event(low + 1, 16 * w + random_range(1, 15), 1);
+    end
+    // a double word, an empty word and a single event, one record a word
+    for (longint w = a + 48; w < a + 84; w += 3) begin
+      must_event(low, 16 * w + random_range(1, 15), 1);
+      must_event(low + 1, 16 * w + random_range(1, 15), 1);
+      must_event(low + int'((w / 3) % 2), 16 * (w + 2) + random_range(1, 15), 1);
+    end
+    // three double words on another buffer, newer than the backlog
+    for (longint w = a + 88; w < a + 91; w++) begin
+      must_event(2 * other, 16 * w + random_range(1, 15), 1);
+      must_event(2 * other + 1, 16 * w + random_range(1, 15), 1);
+    end
+    expect_busy_port(a + 52, a + 100, $sformatf("backlog in buffer %0d, doubles in buffer %0d", buffer, other));
+    drain();
+    expect_envelope($sformatf("backlog in buffer %0d", buffer));
+  endtask
+
+  task automatic test_pair_burst();
+    int trims[LANES];
+    int delays[LANES];
+    model.allow_frame_drop = 1'b0;
+    phase("lanes 0 and 1 in 64 consecutive words, window 0");
+    setup_plain_lanes('1);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    pair_burst_case(0, 0, 1'b0);
+    check_counters();
+    check_no_loss("lanes 0 and 1");
+
+    phase("lanes 10 and 11 with delay 3 and trims, accepted pairs every word, window 3");
+    for (int lane = 0; lane < LANES; lane++) begin
+      trims[lane] = random_range(0, 15);
+      delays[lane] = 3;
+    end
+    setup_lanes('1, trims, delays);
+    set_ctrl(1'b0, 3);
+    wait_words(20);
+    pair_burst_case(TOP_LANE - 1, 3, 1'b0);
+    check_counters();
+    check_no_loss("lanes 10 and 11");
+
+    phase("each buffer drains a backlog at one record a cycle, window 0");
+    setup_random_lanes('1, 7);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    for (int buffer = 0; buffer < BUFFERS; buffer++)
+      busy_port_case(buffer, (buffer + 2) % BUFFERS);
+
+    // Repeat above word 24576, where the merger compares words with bits 13 and 14 set.
+    while (now_word() < 24576)
+      @(negedge clk);
+    phase("the same above word 24576");
+    for (int buffer = 0; buffer < BUFFERS; buffer++)
+      busy_port_case((buffer + 1) % BUFFERS, buffer);
+    check_counters();
+    check_no_loss("backlogs");
+  endtask
+
+  // Frames inside the envelope: none may be dropped
+
+  task automatic test_frame_burst();
+    longint a;
+    model.allow_frame_drop = 1'b0;
+    setup_plain_lanes('1);
+    for (int mode = 0; mode < 2; mode++) begin
+      set_ctrl(mode[0], 2);
+      wait_words(20);
+      settle_envelope();
+
+      phase($sformatf("%s mode: lanes 0 and 2 at fine 2, lanes 4 and 6 at fine 10, for 32 words",
+                      mode ? "flag" : "reject"));
+      a = now_word() + 8;
+      for (longint w = a; w < a + 32; w++) begin
+        must_event(0, 16 * w + 2, 1);
+        must_event(2, 16 * w + 2, 1);
+        must_event(4, 16 * w + 10, 1);
+        must_event(6, 16 * w + 10, 1);
+      end
+      while (now_word() < a + 34)
+        @(negedge clk);
+      expect_envelope("two pairs a word");
+      settle_envelope();
+
+      phase("three accepted pairs a word on six buffers, for 25 words");
+      a = now_word() + 8;
+      for (longint w = a; w < a + 25; w++) begin
+        must_event(0, 16 * w + 2, 1);
+        must_event(2, 16 * w + 3, 1);
+        must_event(4, 16 * w + 7, 1);
+        must_event(6, 16 * w + 7, 1);
+        must_event(8, 16 * w + 12, 1);
+        must_event(10, 16 * w + 13, 1);
+      end
+      drain();
+      expect_envelope("frame bursts");
+      phase($sformatf("%0d frames dropped", model.frames_dropped));
+      check_counters();
+      check_no_loss("frame bursts");
+    end
+  endtask
+
+  // Lane enable: a kept pin word and a level already high give no event
+
+  task automatic test_reenable();
+    int        trims[LANES];
+    int        delays[LANES];
+    bit [31:0] held[3];
+    bit [31:0] now_value;
+    longint    start;
+    longint    done;
+    longint    rise;
+    longint    fall;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      trims[lane] = 0;
+      delays[lane] = 0;
+    end
+    trims[5] = 7;
+    delays[4] = 2;
+    delays[5] = 2;
+    setup_lanes(ALL_LANES & ~LANES'(1 << 5), trims, delays);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+
+    phase("lane 3 rises at sample 5 of every word while its disable is written");
+    model.set_optional(3, 1'b1, 4);
+    start = now_word() + 4;
+    for (longint w = start; w < start + 40; w++)
+      void'(pulse_raw(3, w, 5, 11));
+    wait_words(10);
+    apb_write(REG_LANE_EN, 32'(ALL_LANES & ~LANES'(1 << 5) & ~LANES'(1 << 3)));
+    done = now_word();
+    model.set_optional(3, 1'b0, 0);
+    if (done > start + 38)
+      report_error("bench: the disable ended after the rising words; lengthen them");
+    while (now_word() < start + 60)
+      @(negedge clk);
+    apb_read(REG_EVENTS + 12'h030, held[0]);
+    apb_read(REG_EXTRA + 12'h030, held[1]);
+    apb_read(REG_LOST + 12'h030, held[2]);
+
+    phase("trim of lane 3 from 0 to 12, then enabled again with quiet input while lane 2 fires every word");
+    apb_write(REG_LANE_CFG + 12'hC, 32'h0000_000C);
+    wait_words(100);
+    start = now_word() + 4;
+    for (longint w = start; w < start + 50; w++)
+      void'(pulse_raw(2, w, 1 + int'(w % 3), 1));
+    while (now_word() < start + 8)
+      @(negedge clk);
+    apb_write(REG_LANE_EN, 32'(ALL_LANES & ~LANES'(1 << 5)));
+    done = now_word();
+    if (done > start + 30)
+      report_error("bench: the enable ended too late for lane 2's words");
+    while (now_word() < start + 60)
+      @(negedge clk);
+    apb_read(REG_EVENTS + 12'h030, now_value);
+    if (now_value !== held[0])
+      report_error($sformatf("EVENTS[3] went from %0d to %0d with quiet input", held[0], now_value));
+    apb_read(REG_EXTRA + 12'h030, now_value);
+    if (now_value !== held[1])
+      report_error($sformatf("EXTRA[3] went from %0d to %0d with quiet input", held[1], now_value));
+    apb_read(REG_LOST + 12'h030, now_value);
+    if (now_value !== held[2])
+      report_error($sformatf("LOST[3] went from %0d to %0d with quiet input", held[2], now_value));
+
+    phase("lane 3 still pairs with lane 2 at its new trim");
+    start = now_word() + 12;
+    must_event(3, 16 * start + 9, 1);
+    must_event(2, 16 * start + 11, 1);
+    wait_words(20);
+
+    phase("lane 5 held high across its enable while lane 4 fires every word");
+    start = now_word() + 4;
+    fall = start + 60;
+    if (!pulse_raw(5, start, 3, int'(16 * (fall - start))))
+      report_error("bench: could not hold lane 5 high");
+    for (longint w = start + 6; w < start + 40; w++)
+      void'(pulse_raw(4, w, int'(w % 3), 1));
+    while (now_word() < start + 12)
+      @(negedge clk);
+    apb_write(REG_LANE_EN, 32'(ALL_LANES));
+    done = now_word();
+    if (fall - done < 16)
+      report_error("bench: lane 5 falls less than 16 words after its enable");
+    while (now_word() < fall + 4)
+      @(negedge clk);
+
+    phase("lane 5 falls and rises again: one event at its exact fine time, paired with lane 4");
+    rise = now_word() + 12;
+    must_event(5, 16 * rise + 6, 2);
+    must_event(4, 16 * rise + 10, 1);
+    wait_words(20);
+    rise = now_word() + 12;
+    must_event(5, 16 * rise + 15, 3);
+    wait_words(20);
+    drain();
+    check_counters();
+  endtask
+
   // Run selection
+
+  task automatic run_test(string name);
+    string saved;
+    saved = test_name;
+    test_name = name;
+    latency_max = 0;
+    latency_count = 0;
+    latency_seen = '{default: 0};
+    phase("start");
+    case (name)
+      "workload":     test_workload();
+      "chain":        test_chain();
+      "trim":         test_trim();
+      "burst":        test_burst();
+      "pair_burst":   test_pair_burst();
+      "overload":     test_overload();
+      "multiple":     test_multiple();
+      "frame_burst":  test_frame_burst();
+      "disable":      test_disable();
+      "reenable":     test_reenable();
+      "order":        test_order();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "histogram":    test_histogram();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        report_error($sformatf("unknown test %s", name));
+    endcase
+    test_name = saved;
+  endtask
+
+  function automatic void restore_defaults();
+    traffic_kind = TRAFFIC_OFF;
+    single_ready_pct = 100;
+    coinc_ready_pct = 100;
+    traffic_percent = 50;
+    traffic_group_max = 2;
+    traffic_extra_percent = 0;
+    single_limit = 200;
+    pair_limit = 400;
+    model.allow_single_drop = 1'b0;
+    model.allow_frame_drop = 1'b1;
+  endfunction
 
   initial begin
     rst_n = 1'b1;
@@ -1582,6 +2087,7 @@ module tb_sardoal_cdp;
     idle_cycles = 0;
     latency_max = 0;
     latency_count = 0;
+    latency_seen = '{default: 0};
     last_pulse_word = 0;
     traffic_kind = TRAFFIC_OFF;
     recent_lane = '{-1, -1};
@@ -1621,21 +2127,26 @@ module tb_sardoal_cdp;
     reset_both();
     phase("both resets released");
 
-    case (test_name)
-      "workload":     test_workload();
-      "chain":        test_chain();
-      "burst":        test_burst();
-      "overload":     test_overload();
-      "multiple":     test_multiple();
-      "disable":      test_disable();
-      "order":        test_order();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "histogram":    test_histogram();
-      "backpressure": test_backpressure();
-      "random":       test_random();
-      default:        report_error($sformatf("unknown test %s", test_name));
-    endcase
+    // run each test of a list such as chain+trim in turn, with both resets between them
+    begin
+      string names[$];
+      int    from;
+      from = 0;
+      for (int n = 0; n <= test_name.len(); n++)
+        if (n == test_name.len() || test_name[n] == "+") begin
+          names.push_back(test_name.substr(from, n - 1));
+          from = n + 1;
+        end
+      foreach (names[k]) begin
+        if (k > 0) begin
+          drain();
+          restore_defaults();
+          reset_both();
+          phase("both resets released");
+        end
+        run_test(names[k]);
+      end
+    end
     if (sampler_last_word < 0)
       report_error("the sampler never ran");
     phase($sformatf("%0d single and %0d coincidence records checked, %0d frames dropped, %0d cycles", single_moves,
