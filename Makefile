@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench bench-four-state xcheck
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -114,12 +114,25 @@ xcheck:
 merge-bench:
 	bash tests/merge/run_merge.sh
 
+# Pair path unit bench: frame queue, coincidence buffer and histogram
+# The mutant must end in the bench's own FAIL line, not in a build error.
+pair-bench:
+	bash tests/pair_path/run_pair_path.sh
+	@echo "pair-bench: running the mutant, which must fail"
+	@if bash tests/pair_path/run_pair_path.sh --mutant > build/pair_path_mutant.log 2>&1; then \
+	  echo "pair-bench: FAIL, the mutant passed"; exit 1; \
+	elif grep -q '^FAIL: [0-9]* errors' build/pair_path_mutant.log; then \
+	  echo "pair-bench: the mutant fails, as it must"; \
+	else \
+	  tail -5 build/pair_path_mutant.log; echo "pair-bench: FAIL, the mutant did not run to its verdict"; exit 1; \
+	fi
+
 # Sign-off's function checks on the sources
 signoff-ci:
 	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants --out build/signoff_ci
 
 # Continuous integration
-ci: lint merge-bench signoff-ci flow-ci test-checks
+ci: lint merge-bench pair-bench signoff-ci flow-ci test-checks
 
 # Layout after placement
 include tools/layout.mk

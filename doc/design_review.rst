@@ -51,7 +51,7 @@ commit 4d68d0d.
        flip-flops and the 256 SRAM entries never help.
      - Port B writes a second record whenever the merger's prefetch needs no read. Staging depth derived from the
        envelope.
-     - Bench run ``test=burst``: all lanes for 8 words, one lane pair for 64 words, no loss.
+     - Bench run ``test=burst``: all lanes for 7 words, one lane pair for 64 words, no loss.
      - yes
    * - R5
      - medium
@@ -113,3 +113,62 @@ The review also found these sound: the single-port ping-pong coincidence buffer 
 histogram read-modify-write at one pair per two cycles with a one-bin bypass, trim reach at 15 samples, windows of 1
 and 15, the input, output, flip-flop and APB budgets, macro area, pin pitch on the notch edges (about 8 um), static IR
 drop through TopMetal1 via stacks, and scan chain length at 25 MHz.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked four more cases through it. All four held for the plan.
+The table gives each case, what the design does now, and the bench run that shows it. Sign-off runs at most twelve
+bench runs, so each new run shares a simulation with an older one, for example ``test=chain+trim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Exists
+   * - R12
+     - high
+     - Trim 1, coarse delay 0, a lane rises at sample 15 of word m. The trim moves the edge into the next trimmed word,
+       which is decided one cycle later, so the trigger leaves 7 cycles after word m entered, one more than the
+       requirement allows.
+     - The trigger flip-flops load from the decision logic with no register between, so the trigger leaves 5 cycles
+       after the word that completes the trimmed word and at most 6 after the word that holds the edge.
+     - Bench run ``test=trim``: trims of 1, 8 and 15 with edges in early and late samples, every trigger checked
+       against the model to the cycle and its latency measured from the raw word, at most 6.
+     - yes
+   * - R13
+     - medium
+     - All buffers empty, lanes 0 and 1 fire in each of 64 words. If port B wrote only when the prefetch needs no
+       read, staging would grow by one record a cycle and drop records inside the envelope.
+     - Already handled: once its four staging places are full, port B writes the second record of a word and the read
+       waits, so the burst goes into the SRAM. The envelope counts such a word twice, and ``B`` is 128, half a buffer.
+     - Bench run ``test=pair_burst``: the 64-word burst at the envelope's limit, every record in time order, no drop
+       or ``LOST`` tag.
+     - yes
+   * - R14
+     - high
+     - Reject mode, W = 2. For 32 words lanes 0 and 2 fire at fine time 2 and lanes 4 and 6 at fine time 10. Each word
+       gives a frame of two accepted pairs, the queue sends one pair a cycle, and frames are dropped from about word 12
+       while the coincidence SRAMs stay nearly empty.
+     - The frame queue keeps frames in a compact form with one pair per owning lane, sends up to two records a cycle
+       into the coincidence buffer, whose writes take precedence over reads, and its depth is derived from the
+       envelope.
+     - Bench run ``test=frame_burst``: that burst, then 25 words of three accepted pairs each, no frame dropped.
+       Unit bench ``tests/pair_path`` with the envelope's worst bursts.
+     - yes
+   * - R15
+     - medium
+     - A lane is disabled while its pin register holds a word that rises at sample 5, the trim is set to 12 and the
+       lane enabled later. The kept word is replayed as a new edge. With trim 0 a zero history before a level that is
+       already high gives a false edge too.
+     - Already handled for the kept word, which the lane never used. Fixed for the history: after an enable the lane
+       captures real words while its events are held off, so the first word serves only as history.
+     - Bench run ``test=reenable``: a kept rising word with a trim change, and an input held high across the enable
+       with a partner lane, no event, record, counter or coincidence.
+     - yes
+

@@ -3,30 +3,31 @@
 module cdp_hist #(
   parameter int LANES = 16
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        cg_test,
-  input  logic        hist_en,
-  input  logic [3:0]  ref_lane,
-  input  logic        pair_fire,
-  input  logic [63:0] pair_data,
-  input  logic        mem_req,
-  input  logic        mem_write,
-  input  logic [8:0]  mem_addr,
-  input  logic [15:0] mem_wdata,
-  output logic        mem_ack,
-  output logic [15:0] mem_rdata,
-  output logic        miss_strobe
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cg_test,
+  input  logic         hist_en,
+  input  logic [3:0]   ref_lane,
+  input  logic [1:0]   pair_fire,
+  input  logic [127:0] pair_data,
+  input  logic         mem_req,
+  input  logic         mem_write,
+  input  logic [8:0]   mem_addr,
+  input  logic [15:0]  mem_wdata,
+  output logic         mem_ack,
+  output logic [15:0]  mem_rdata,
+  output logic [1:0]   miss_strobe
 );
 
   logic        gclk;
   logic        gate_en;
   logic        phase;
 
-  // Incoming pair
-  logic        ref_is_a;
-  logic        ref_is_b;
-  logic        qualify;
+  // Incoming pairs
+  logic [1:0]  ref_is_a;
+  logic [1:0]  ref_is_b;
+  logic [1:0]  qualify;
+  logic [13:0] offer [2];
   logic        take;
   logic        took;
   logic [3:0]  other_lane;
@@ -85,20 +86,30 @@ module cdp_hist #(
   initial assert (LANES <= 16);
 
   // Pairs with the reference lane
-  assign ref_is_a = pair_data[63:60] == ref_lane;
-  assign ref_is_b = pair_data[59:56] == ref_lane;
-  assign qualify = hist_en & pair_fire & ~pair_data[5] & (ref_is_a | ref_is_b);
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      ref_is_a[r] = pair_data[64*r+60 +: 4] == ref_lane;
+      ref_is_b[r] = pair_data[64*r+56 +: 4] == ref_lane;
+      qualify[r] = hist_en & pair_fire[r] & ~pair_data[64*r+5] & (ref_is_a[r] | ref_is_b[r]);
+    end
+  end
 
-  // One pair in two cycles
+  // One pair in two cycles, the first in the stream when two qualify
   // An APB access that has waited two cycles holds off new pairs, so that it finds a slot even at the full pair rate.
-  assign take = qualify & ~took & ~(access_valid & access_age[1]);
+  assign take = (|qualify) & ~took & ~(access_valid & access_age[1]);
 
   // Bin u - t + 16, where only the low coarse bit survives modulo 32
-  assign other_lane = ref_is_a ? pair_data[59:56] : pair_data[63:60];
-  assign other_coarse = ref_is_a ? pair_data[10] : pair_data[35];
-  assign other_fine = ref_is_a ? pair_data[9:6] : pair_data[34:31];
-  assign ref_coarse = ref_is_a ? pair_data[35] : pair_data[10];
-  assign ref_fine = ref_is_a ? pair_data[34:31] : pair_data[9:6];
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      if (ref_is_a[r]) begin
+        offer[r] = {pair_data[64*r+56 +: 4], pair_data[64*r+10], pair_data[64*r+6 +: 4], pair_data[64*r+35], pair_data[64*r+31 +: 4]};
+      end else begin
+        offer[r] = {pair_data[64*r+60 +: 4], pair_data[64*r+35], pair_data[64*r+31 +: 4], pair_data[64*r+10], pair_data[64*r+6 +: 4]};
+      end
+    end
+  end
+
+  assign {other_lane, other_coarse, other_fine, ref_coarse, ref_fine} = qualify[0] ? offer[0] : offer[1];
   assign bin = {~(other_coarse ^ ref_coarse), 4'd0} + {1'b0, other_fine} - {1'b0, ref_fine};
 
   // Clock gate
@@ -279,10 +290,10 @@ module cdp_hist #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_ack <= 1'b0;
-      miss_strobe <= 1'b0;
+      miss_strobe <= '0;
     end else begin
       mem_ack <= (second_valid & second_access) | write_access;
-      miss_strobe <= qualify & ~take;
+      miss_strobe <= {1'b0, qualify[0]} + {1'b0, qualify[1]} - {1'b0, take};
     end
   end
 

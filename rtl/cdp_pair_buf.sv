@@ -1,19 +1,20 @@
 // Coincidence record buffer
 
 module cdp_pair_buf (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        cg_test,
-  input  logic        pair_valid,
-  input  logic [63:0] pair_data,
-  output logic        pair_ready,
-  output logic        coinc_valid,
-  output logic [63:0] coinc_data,
-  input  logic        coinc_ready
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cg_test,
+  input  logic [1:0]   pair_valid,
+  input  logic [127:0] pair_data,
+  output logic         pair_ready,
+  output logic         coinc_valid,
+  output logic [63:0]  coinc_data,
+  input  logic         coinc_ready
 );
 
   // Record numbers carry one wrap bit above the 512 addresses
   logic [9:0]  write_ptr;
+  logic [9:0]  write_ptr_second;
   logic [9:0]  read_ptr;
   logic [9:0]  fill;
   logic [9:0]  fill_next;
@@ -22,6 +23,7 @@ module cdp_pair_buf (
   logic        held_after_read;
   logic        load_after_read;
   logic [9:0]  limit_after_read;
+  logic [9:0]  limit_after_idle;
   logic        readable_after_read;
   logic        readable_after_idle;
 
@@ -29,6 +31,9 @@ module cdp_pair_buf (
   logic        hold_valid;
   logic [9:0]  hold_index;
   logic [63:0] hold_data;
+  logic [9:0]  hold_index_next;
+  logic [63:0] hold_data_next;
+  logic        hold_lag;
   logic        gclk_hold;
 
   // Read slots, one a bank
@@ -55,6 +60,7 @@ module cdp_pair_buf (
   logic        gclk_out;
 
   logic        accept;
+  logic        double;
   logic        readable;
   logic        read_go;
   logic        read_bank;
@@ -62,51 +68,78 @@ module cdp_pair_buf (
   logic        hold_write;
   logic        direct_write;
   logic        hold_load;
+  logic        first_direct;
+  logic        second_direct;
+  logic        hold_takes_second;
   logic        move;
   logic        out_take;
   logic [1:0]  bank_read;
   logic [1:0]  bank_hold;
-  logic [1:0]  bank_direct;
+  logic [1:0]  bank_first;
+  logic [1:0]  bank_second;
   logic [1:0]  bank_en;
   logic [7:0]  bank_addr [2];
   logic [63:0] bank_wdata [2];
 
-  assign accept = pair_valid & pair_ready;
+  assign accept = pair_valid[0] & pair_ready;
+  assign double = pair_valid[1] & pair_ready;
+  assign write_ptr_second = write_ptr + 10'd1;
 
   // Read the oldest record once it is in a bank and its slot is free
+  // Two records in one cycle take both banks, so the read waits. A held record two places behind
+  // the writes would meet the next record on its bank, so a read never blocks it.
   assign read_bank = read_ptr[0];
   assign slot_ready = slot_busy & ~slot_new;
   assign move = slot_ready[next_slot] & ~skid_valid;
   assign slot_done[0] = move & ~next_slot;
   assign slot_done[1] = move & next_slot;
   assign slot_free = ~slot_busy | slot_done;
-  assign read_go = readable & slot_free[read_bank];
+  assign hold_bank = hold_index[0];
+  assign hold_lag = hold_valid & (hold_bank == write_ptr[0]);
+  assign read_go = readable & slot_free[read_bank] & ~double & ~(hold_lag & (read_bank == hold_bank));
 
   // Write the held record unless the read takes its bank
   // A blocked hold is never blocked twice, so a record arriving then belongs to the other bank and is written directly.
-  assign hold_bank = hold_index[0];
   assign hold_write = hold_valid & ~(read_go & (read_bank == hold_bank));
-  assign direct_write = accept & hold_valid & ~hold_write;
-  assign hold_load = accept & ~direct_write;
+  assign direct_write = accept & ~double & hold_valid & ~hold_write;
 
-  // Check that a direct write never meets the read
+  // Two records at once
+  // Both banks are written, the held record first. Of the two new records, the one on the
+  // held record's bank waits in the write register.
+  assign hold_takes_second = hold_valid & ~hold_lag;
+  assign first_direct = direct_write | (double & ~hold_lag);
+  assign second_direct = double & ~hold_takes_second;
+  assign hold_load = (accept & ~double & ~direct_write) | (double & hold_valid);
+
+  // Check that a direct write never meets the read or another write
   assert property (@(posedge clk) direct_write |-> (write_ptr[0] != read_bank));
+  assert property (@(posedge clk) (2'(bank_read[0]) + 2'(bank_hold[0]) + 2'(bank_first[0]) + 2'(bank_second[0])) <= 2'd1);
+  assert property (@(posedge clk) (2'(bank_read[1]) + 2'(bank_hold[1]) + 2'(bank_first[1]) + 2'(bank_second[1])) <= 2'd1);
 
   // Bank controls
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_read[b] = read_go & (read_bank == b[0]);
       bank_hold[b] = hold_write & (hold_bank == b[0]);
-      bank_direct[b] = direct_write & (write_ptr[0] == b[0]);
-      bank_en[b] = bank_read[b] | bank_hold[b] | bank_direct[b];
+      bank_first[b] = first_direct & (write_ptr[0] == b[0]);
+      bank_second[b] = second_direct & (write_ptr_second[0] == b[0]);
+      bank_en[b] = bank_read[b] | bank_hold[b] | bank_first[b] | bank_second[b];
       if (bank_read[b]) begin
         bank_addr[b] = read_ptr[8:1];
       end else if (bank_hold[b]) begin
         bank_addr[b] = hold_index[8:1];
-      end else begin
+      end else if (bank_first[b]) begin
         bank_addr[b] = write_ptr[8:1];
+      end else begin
+        bank_addr[b] = write_ptr_second[8:1];
       end
-      bank_wdata[b] = bank_hold[b] ? hold_data : pair_data;
+      if (bank_hold[b]) begin
+        bank_wdata[b] = hold_data;
+      end else if (bank_first[b]) begin
+        bank_wdata[b] = pair_data[63:0];
+      end else begin
+        bank_wdata[b] = pair_data[127:64];
+      end
     end
   end
 
@@ -153,11 +186,12 @@ module cdp_pair_buf (
 
   // Pointers and fill
   // A record becomes readable once every older record is in a bank, so the limit is the held record or the next one.
-  assign write_ptr_next = write_ptr + {9'd0, accept};
+  assign write_ptr_next = write_ptr + {8'd0, double, accept & ~double};
   assign read_ptr_next = read_ptr + {9'd0, read_go};
-  assign fill_next = read_go ? fill + {9'd0, accept} - 10'd1 : fill + {9'd0, accept};
+  assign fill_next = fill + {8'd0, double, accept & ~double} - {9'd0, read_go};
 
   // Work out both outcomes of the read decision, which arrives late
+  // A read never comes with two records, so the outcome after a read only sees a single one.
   assign held_after_read = hold_valid & (read_bank == hold_bank);
   assign load_after_read = accept & ~held_after_read;
 
@@ -171,8 +205,18 @@ module cdp_pair_buf (
     end
   end
 
+  always_comb begin
+    if (double && hold_lag) begin
+      limit_after_idle = write_ptr;
+    end else if (double && hold_valid) begin
+      limit_after_idle = write_ptr_second;
+    end else begin
+      limit_after_idle = write_ptr_next - {9'd0, accept & ~double};
+    end
+  end
+
   assign readable_after_read = (read_ptr + 10'd1) != limit_after_read;
-  assign readable_after_idle = read_ptr != write_ptr;
+  assign readable_after_idle = read_ptr != limit_after_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +229,7 @@ module cdp_pair_buf (
       write_ptr <= write_ptr_next;
       read_ptr <= read_ptr_next;
       fill <= fill_next;
-      pair_ready <= ~fill_next[9];
+      pair_ready <= fill_next <= 10'd510;
       readable <= read_go ? readable_after_read : readable_after_idle;
     end
   end
@@ -199,6 +243,9 @@ module cdp_pair_buf (
     end
   end
 
+  assign hold_index_next = (double && hold_takes_second) ? write_ptr_second : write_ptr;
+  assign hold_data_next = (double && hold_takes_second) ? pair_data[127:64] : pair_data[63:0];
+
   cdp_clock_gate u_cg_hold (
     .clk         (clk),
     .enable      (hold_load),
@@ -207,8 +254,8 @@ module cdp_pair_buf (
   );
 
   always_ff @(posedge gclk_hold) begin
-    hold_index <= write_ptr;
-    hold_data <= pair_data;
+    hold_index <= hold_index_next;
+    hold_data <= hold_data_next;
   end
 
   // Read slots

@@ -26,7 +26,7 @@ module cdp_regs #(
   input  logic [3*LANES-1:0] cnt_extra,
   input  logic [LANES-1:0]   cnt_lost,
   input  logic               pair_drop,
-  input  logic               hist_miss,
+  input  logic [1:0]         hist_miss,
   input  logic               age_strobe,
   input  logic [20:0]        dec_word,
   output logic               mem_req,

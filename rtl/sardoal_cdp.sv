@@ -83,12 +83,12 @@ module sardoal_cdp #(
   logic               age_strobe;
 
   // Pairs and histogram
-  logic               pair_valid;
-  logic [63:0]        pair_data;
+  logic [1:0]         pair_valid;
+  logic [127:0]       pair_data;
   logic               pair_ready;
-  logic               pair_fire;
+  logic [1:0]         pair_fire;
   logic               pair_drop;
-  logic               hist_miss;
+  logic [1:0]         hist_miss;
   logic               mem_req;
   logic               mem_write;
   logic [8:0]         mem_addr;
@@ -240,6 +240,7 @@ module sardoal_cdp #(
   ) u_pair_queue (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .cg_test     (cg_test),
     .dec_word    (dec_word),
     .frame_valid (frame_valid),
     .frame_cc    (frame_cc),
@@ -255,7 +256,7 @@ module sardoal_cdp #(
     .drop_strobe (pair_drop)
   );
 
-  assign pair_fire = pair_valid & pair_ready;
+  assign pair_fire = pair_valid & {2{pair_ready}};
 
   // Coincidence buffer
   cdp_pair_buf u_pair_buf (
