@@ -28,14 +28,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Outline
 # The side is the largest of three sizes, rounded up to 50 um. Cells with scan (the
-# synthesis area plus the scan twins' growth, 0.71 mm2 at 12 lanes) and the ten
+# synthesis area plus the scan twins' growth, 0.92 mm2 at 12 lanes) and the ten
 # macros (0.82 mm2) fill 53% of the L core, three quarters of the square less the
-# margins: 1,982 um. The north-west arm holds the 150 um lane band and the stack of
+# margins: 2,112 um. The north-west arm holds the 150 um lane band and the stack of
 # three dual-port macros below its top margin: 1,502 um. The bend holds a corridor
 # of two halos and 60 um of rows, the coincidence stack and a 60 um mouth east of
 # it: 1,989 um. flow/size_outline.py prints all three after each synthesis, and
 # every place below follows from this value.
-export CDP_SIDE ?= 2000
+export CDP_SIDE ?= 2150
 export CDP_MARGIN_X = 10.08
 export CDP_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(CDP_SIDE) $(CDP_SIDE)
