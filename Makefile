@@ -136,7 +136,7 @@ ci: lint merge-bench pair-bench signoff-ci flow-ci test-checks
 
 # Layout after placement
 include tools/layout.mk
-CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,post_cts.tcl clock_report.tcl)
+CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,post_cts.tcl memory_clocks.tcl clock_report.tcl)
 GRT_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_route.tcl post_global_route.tcl port_buffers.tcl route_report.tcl clock_report.tcl)
 DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)

@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CDP_SDC)
 estimate_parasitics -placement
 
-# Measure the tree
+# Bring late memory clock pins forward, then measure the tree
+source $::env(CDP_FLOW)/memory_clocks.tcl
 source $::env(CDP_FLOW)/clock_report.tcl
 
 # Repair against the new budgets
