@@ -272,9 +272,12 @@ in word ``a``: pairs with both events in word ``a``, and pairs with one event in
 ``a + 1``. An empty frame is not counted. Frames leave in order of ``a``, each complete and contiguous, and the order
 of pairs inside a frame is free. ``FRAME`` counts the frames that were kept, from 0 after reset.
 
-The frame queue holds at least one full frame of 66 pairs, the pairs of a 12-fold multiple. A frame that finds the queue full is dropped whole,
+In reject mode no frame is dropped while the traffic keeps to the envelope of `Single record`_ and ``coinc_ready`` is
+held high. In flag mode, where one event can be in several pairs, frames can be dropped inside the envelope. The frame queue holds at least
+one full frame of 66 pairs, the pairs of a 12-fold multiple. A frame that finds the queue full is dropped whole,
 counted in ``PAIR_DROPS``, and sets ``STATUS.PLOST``. Behind the frame queue, the coincidence buffer holds 512
-records. With ``coinc_ready`` held high and records waiting in that buffer, the port delivers one record a cycle.
+records. With ``coinc_ready`` held high and records waiting in that buffer, the port delivers one record a cycle,
+except in cycles in which the queue writes two records into the buffer during a burst.
 
 Stream handshake
 ----------------
@@ -289,7 +292,8 @@ Skew histogram
 With ``CTRL.HIST_EN`` set, every accepted pair between the reference lane ``CTRL.REF_LANE`` and another lane ``j``
 adds one to bin ``u - t + 16`` of lane ``j``, where ``t`` is the reference event's time and ``u`` lane ``j``'s. Bins hold
 16 bits and stop at 65,535. The histogram takes at most one pair in any two consecutive cycles. A pair that comes while
-the previous one is being added is not binned and is counted in ``HIST_MISSED``. The bins plus ``HIST_MISSED``
+the previous one is being added is not binned and is counted in ``HIST_MISSED``. Up to two pairs can come in one
+cycle, and which of them is binned, as well as the cycle in which a pair comes, is free. The bins plus ``HIST_MISSED``
 therefore add up to the pairs offered, as long as no bin is full. Reset does not clear the bins. Clear them by APB
 writes with ``HIST_EN`` at 0.
 

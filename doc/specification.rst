@@ -43,7 +43,7 @@ Data flow
      - Oldest-first merge of the buffer heads onto the single record port
    * - ``cdp_pair_queue``
      - 1
-     - Queue of pair frames, one coincidence record a cycle out
+     - Queue of pair frames in owner form, up to two coincidence records a cycle out
    * - ``cdp_pair_buf``
      - 1
      - Two single-port SRAM banks in ping-pong, output register, coincidence record port
@@ -140,23 +140,41 @@ entries, and it also sets the depth of the frame queue (see `Coincidence records
 Coincidence records
 -------------------
 
-The decision for word ``a`` forms one frame: every pair to be recorded whose earlier event lies in word ``a``. The frame
-is kept as three 66-bit pair masks plus the fine times of words ``a`` and ``a + 1``, about 320 bits, rather than as
-expanded records. The frame queue holds the frame being sent and two waiting frames. It sends one pair a cycle into the
-coincidence buffer and drops a new frame whole when it is full, so frames on the port are always complete. A full
-12-fold multiple gives 66 pairs in one frame and fits. With one waiting frame, ordinary random pair traffic already
-drops frames, because a frame of several pairs keeps the queue busy for several cycles. The second waiting frame costs
-about 1,400 cells.
+The decision for word ``a`` forms one frame: every pair to be recorded whose earlier event lies in word ``a``. Each
+pair has an owning lane, the lower lane when both events lie in word ``a``, otherwise the lane whose event lies in word
+``a``. When no lane owns two pairs, which is always the case in reject mode, the frame is stored in owner form: for
+each lane the partner lane, whether the partner lies in word ``a + 1``, both fine times and the ``MULT`` bit, plus the
+word and the ``LOST`` tag, 192 bits in all. A frame in which some lane owns two or more pairs (flag mode with
+multiples) waits in full form, as three 66-bit pair masks with the fine times and multiple flags, in the one full-form
+slot, and its place in the queue holds a marker. A full 12-fold multiple gives 66 pairs in one frame and fits there.
 
-The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. Writes and reads alternate
-between banks, and a one-entry write register holds a write that meets a read on the same bank. The buffer therefore
-accepts and delivers one record a cycle.
+The queue sends up to two records a cycle into the coincidence buffer, both from the head frame, or the head frame's
+last pair and the first of the next frame. A frame that finds the queue full, or a frame with multiples that finds
+the full-form slot taken, is dropped whole, so frames on the port are always complete.
+
+The queue is as deep as the event envelope requires in reject mode. The deepest queue comes from a backlog built by
+heavy words, followed by frames of one pair each that wait behind it while it drains. A word with all 12 lanes and six
+pairs counts 18 events, 17 beyond its one word, for four pairs of backlog at two records a cycle. Each one-pair frame
+that waits costs one more counted event and needs two pairs of backlog in front of it, so ``k`` waiting frames cost
+about 9.5 ``k`` counted events beyond their words, and ``k`` reaches 13.5 at ``B`` = 128. A search over bursts at the envelope's limit
+(``tests/pair_path/deepest_search.py``) found at most 14 waiting frames, and the queue has 15 slots, since the search
+gives a lower bound rather than a proof. In flag mode a chain of partners in one word gives up to 11 pairs from 12
+events with no lane owning two, and absorbing such bursts would need about 30 slots, so flag mode absorbs only bursts
+with fewer pairs. The queue takes about 13,000 cells, of which 3,400 are flip-flops, and is the reason the block grew
+from about 35,000 to 45,800 cells before the outline was locked.
+
+The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. It takes one or two records a
+cycle, and two records go to both banks at once. Writes take precedence over reads, so while the queue sends two
+records a cycle the port may deliver none. Otherwise a read and a write alternate between banks, and a one-entry
+write register holds a write that meets a read on the same bank, so the buffer accepts and delivers one record a
+cycle.
 
 Skew histogram
 --------------
 
 The histogram takes the accepted pairs that involve the reference lane from the stream between the frame queue and
-the coincidence buffer. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 11. Each 256x16 macro holds 8 lanes of 32
+the coincidence buffer. When two qualifying pairs come in one cycle, the first one is binned if the histogram is free
+and the other is counted as missed. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 11. Each 256x16 macro holds 8 lanes of 32
 bins of 16 bits, which is why ``LANES`` stops at 16. Reads take even cycles and writes odd cycles, so one pair is binned in
 any two cycles, and a bypass covers a bin that is still being written. APB reads and writes of the bins use the free
 slots. This is the only memory that you can test through the APB.
