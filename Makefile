@@ -198,9 +198,10 @@ scan-shift: handoff
 
 # Full sign-off on the hand-off files
 # The project's own checks run after it, and every one of them runs whatever the verdict.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: handoff
 	status=0; \
-	signoff run signoff/sardoal_cdp.toml --out build/signoff_full || status=1; \
+	signoff run signoff/sardoal_cdp.toml --out build/signoff_full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory hold-share || status=1; \

@@ -118,3 +118,10 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["capture"]
 reason = "test_mode hands both resets straight to the flip-flops, and the tester holds them steady through capture"
+
+# Outline locked at RTL freeze
+# 53% starting utilization over the L gives a side of 2,112 um on the frozen netlist, rounded up
+# to 2,150 um; the specification's Floorplan section derives it.
+[[goal]]
+figure = "die_area_um2"
+max = 4622500
