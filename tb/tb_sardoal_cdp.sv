@@ -124,6 +124,17 @@ module tb_sardoal_cdp;
     return int'(random32() % 100) < percent;
   endfunction
 
+  function automatic void shuffle_lanes(ref int lanes[$]);
+    int pick;
+    int held;
+    for (int n = lanes.size() - 1; n > 0; n--) begin
+      pick = random_range(0, n);
+      held = lanes[n];
+      lanes[n] = lanes[pick];
+      lanes[pick] = held;
+    end
+  endfunction
+
   // Progress and verdict
 
   function automatic void phase(string text);
@@ -987,6 +998,54 @@ module tb_sardoal_cdp;
     end
     drain();
     check_counters();
+
+    phase("flag mode, window 6: frames in full form with a partner in the next word, every lane in that word");
+    coinc_ready_pct = 100;
+    set_ctrl(1'b1, 6);
+    wait_words(20);
+    model.allow_frame_drop = 1'b0;
+    for (int late = 0; late < LANES; late++)
+      for (int lower = 0; lower < 2; lower++)
+        for (int crowded = 0; crowded < 2; crowded++)
+          if (lower ? late < TOP_LANE : late > 0)
+            cross_multiple_case(late, lower[0], crowded[0]);
+    drain();
+    model.allow_frame_drop = 1'b1;
+    check_counters();
+  endtask
+
+  // One frame in full form, since one lane of word a owns two pairs, plus a pair whose other event lies in word
+  // a + 1. That pair is multiple only when a third lane crowds its event in word a + 1.
+  task automatic cross_multiple_case(int late, bit late_is_lower, bit crowded);
+    int     lanes[$];
+    int     early;
+    int     group[3];
+    int     crowd;
+    longint a;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != late && (late_is_lower ? lane > late : lane < late))
+        lanes.push_back(lane);
+    early = lanes[random_range(0, lanes.size() - 1)];
+    lanes.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != late && lane != early)
+        lanes.push_back(lane);
+    shuffle_lanes(lanes);
+    crowd = lanes[0];
+    for (int n = 0; n < 3; n++)
+      group[n] = lanes[n + 1];
+    group.sort();
+
+    // lowest lane of the group owns two pairs, each pair within the window, the rest at least 6 samples apart
+    a = now_word() + 12;
+    must_event(group[0], 16 * a + 3, 1);
+    must_event(group[1], 16 * a + 4, 1);
+    must_event(group[2], 16 * a + 5, 1);
+    must_event(early, 16 * a + 14, 1);
+    must_event(late, 16 * (a + 1) + 2, 1);
+    if (crowded)
+      must_event(crowd, 16 * (a + 1) + 4, 1);
+    wait_words(10);
   endtask
 
   // R7: a lane disabled with events in its coarse delay
@@ -1911,6 +1970,124 @@ module tb_sardoal_cdp;
       check_counters();
       check_no_loss("frame bursts");
     end
+
+    set_ctrl(1'b0, 2);
+    wait_words(20);
+    for (int burst = 0; burst < 3; burst++)
+      deep_queue_case(burst);
+    check_counters();
+    check_no_loss("deep queue");
+  endtask
+
+  // Pairs of one word at window 2: groups at least 2 samples apart, each pair 0 or 1 sample wide, ending by
+  // sample 14 so that the next word may start at sample 0.
+  task automatic heavy_word(longint w, int pairs);
+    int lanes[$];
+    int width[6];
+    int spare;
+    int start;
+    int first;
+    int second;
+    if (pairs == BUFFERS)
+      for (int lane = 0; lane < LANES; lane++)
+        lanes.push_back(lane);
+    else
+      for (int b = 0; b < BUFFERS; b++)
+        lanes.push_back(2 * b + random_range(0, 1));
+    shuffle_lanes(lanes);
+    spare = 14 - 2 * (pairs - 1);
+    for (int n = 0; n < pairs; n++) begin
+      width[n] = (spare > 0 && chance(75)) ? 1 : 0;
+      spare -= width[n];
+    end
+    start = random_range(0, spare);
+    for (int n = 0; n < pairs; n++) begin
+      first = lanes[2 * n];
+      second = lanes[2 * n + 1];
+      must_event(first, 16 * w + start, 1);
+      must_event(second, 16 * w + start + width[n], 1);
+      start += width[n] + 2;
+    end
+  endtask
+
+  // A backlog of 39 pairs in 7 words, then 20 frames of one pair each that wait behind it, 127 counted events over
+  // the words. The queue then holds 14 frames. Every lane owns pairs in the waiting frames, some with the partner
+  // in the next word.
+  task automatic deep_queue_case(int burst);
+    longint a;
+    longint w;
+    int     order[$];
+    int     owner;
+    int     partner;
+    int     owed;
+    int     fine;
+    int     choices[$];
+    int     frames_before;
+    int     pairs_before;
+    int     planned_pairs;
+    settle_envelope();
+    frames_before = model.frames_expected;
+    pairs_before = model.pairs_expected;
+    a = now_word() + 12;
+    phase($sformatf("deep queue %0d from word %0d: 3 pairs, 6 words of 6 pairs, 20 frames of one pair", burst, a));
+    heavy_word(a, 3);
+    for (w = a + 1; w < a + 7; w++)
+      heavy_word(w, BUFFERS);
+    planned_pairs = 3 + 6 * BUFFERS + 20;
+
+    // one pair a word; a pair to the next word has its owner at sample 15 and its partner at sample 0
+    owed = -1;
+    for (w = a + 7; w < a + 27; w++) begin
+      owner = -1;
+      while (owner < 0) begin
+        foreach (order[n])
+          if (owed < 0 || order[n] / 2 != owed / 2) begin
+            owner = order[n];
+            order.delete(n);
+            break;
+          end
+        // refill with every lane once more when none is left outside the owed partner's buffer
+        if (owner < 0) begin
+          choices.delete();
+          for (int lane = 0; lane < LANES; lane++)
+            choices.push_back(lane);
+          shuffle_lanes(choices);
+          order = {order, choices};
+        end
+      end
+      choices.delete();
+      for (int lane = owner + 1; lane < LANES; lane++)
+        if (lane / 2 != owner / 2 && (owed < 0 || lane / 2 != owed / 2))
+          choices.push_back(lane);
+      if (choices.size() > 0 && chance(70)) begin
+        partner = choices[random_range(0, choices.size() - 1)];
+        fine = random_range(2, 12);
+        if (chance(50)) begin
+          must_event(owner, 16 * w + fine, 1);
+          must_event(partner, 16 * w + fine + random_range(0, 1), 1);
+        end
+        else begin
+          must_event(partner, 16 * w + fine, 1);
+          must_event(owner, 16 * w + fine + random_range(0, 1), 1);
+        end
+        owed = -1;
+      end
+      else begin
+        do
+          partner = random_range(0, LANES - 1);
+        while (partner / 2 == owner / 2);
+        must_event(owner, 16 * w + 15, 1);
+        must_event(partner, 16 * (w + 1), 1);
+        owed = partner;
+      end
+    end
+
+    drain();
+    expect_envelope($sformatf("deep queue %0d", burst));
+    if (model.frames_expected - frames_before != 27 || model.pairs_expected - pairs_before != planned_pairs)
+      report_error($sformatf("bench: deep queue %0d gave %0d frames of %0d pairs, planned 27 of %0d", burst,
+                             model.frames_expected - frames_before, model.pairs_expected - pairs_before,
+                             planned_pairs));
   endtask
 
   // Lane enable: a kept pin word and a level already high give no event
