@@ -312,21 +312,45 @@ remaining L. The notch carries a placement blockage, routing obstructions on eve
      - Three 2P buffer macros for lanes 6 to 11, stacked
    * - North-west arm, north-east corner
      - The two 256x16 histogram macros, stacked
-   * - Bend, north-east corner
-     - The two 256x64 coincidence macros, stacked
+   * - Bend, north-east corner, 60 um west of the east edge
+     - The two 256x64 coincidence macros, stacked, both with their pins facing south
    * - North edge between those stacks
      - APB, register file, ``pclk`` root, reset and test pins
-   * - East edge of the bend
+   * - East edge of the bend, below the coincidence stack's halo
      - Merger, coincidence output, trigger flip-flops, record pins
 
 No macro sits in the bend near the inner corner, because the lane state from both arms crosses there on its way to
-the matrix, and an SRAM would leave only Metal5 above it. Macros keep 40 um halos and R0 or MX orientation, with the
+the matrix, and an SRAM would leave only Metal5 above it. The coincidence banks both face south, so the lower bank's
+pins face its logic, and the channel in front of the upper bank opens into the corridor to the west and into a 60 um
+mouth at the east edge. With the banks facing each other and the stack flush with the east edge, their nets ran round
+the stack, up to 1.8 mm, and overflowed the corridor (run 05). Macros keep 40 um halos and R0 or MX orientation, with the
 pin edge toward their logic. Signals route on Metal1 to Metal5.
 
-The outline follows from the area at 53% starting utilization over the L. The ten macros take 0.82 mm\ :sup:`2`
-(6 x 96,267, 2 x 93,181 and 2 x 28,127 um\ :sup:`2`). The side ``S`` is derived in one place in the flow, from the
-synthesized cell area with scan, and the run records give the figures of each synthesis. The outline is locked at RTL
-freeze.
+The outline follows from the area at 53% starting utilization over the L, and it is locked at RTL freeze. The side
+``S`` is derived in one place in the flow (``flow/size_outline.py``) from the synthesized netlist, as the largest of
+three sides rounded up to 50 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Rule, on the synthesis of the frozen RTL (commit 14b0dcb)
+     - Input
+     - Side
+   * - Cells with scan and the ten macros at 53% of the L core
+     - 781,204 um\ :sup:`2` of cells, 134,469 um\ :sup:`2` added by the scan twins, 820,215 um\ :sup:`2` of
+       macros (6 x 96,267, 2 x 93,181 and 2 x 28,127)
+     - 2,112 um
+   * - North-west arm: lane band and a stack of three dual-port macros
+     - 150 um band
+     - 1,502 um
+   * - Bend: corridor of two halos and 60 um of rows, coincidence stack, east mouth
+     - 60 um mouth
+     - 1,989 um
+
+The L core of side ``S`` is the square less 10.08 um margins, less the notch of ``S/2 + 2`` um. The area rule binds, so
+``S`` = 2,150 um, and the die takes 4,622,500 um\ :sup:`2` (``die_area_um2``). At that side the cells and macros fill
+51.1% of the L core before the clock tree and repair. The sampler's black-box view is generated for the same side.
 
 Power grid
 ----------
@@ -356,7 +380,11 @@ The plan sized the block at about 31,000 logic cells with 16 lanes, and let the 
 value from 12 to 16 nearest that size. The first complete RTL gave 48,223 cells at 16 lanes, 41,187 at 14 and 34,257 at
 12, of which about 2,800 are buffers. ``LANES`` is therefore 12: six single buffers, 66 pairs and ten SRAMs. The RTL stays
 correct for every even ``LANES`` from 12 to 16, and ``LANES`` stops at 16, because the two histogram banks hold exactly
-16 lanes of 32 bins. The limit on synthesized cells is 1.5 times the specification's 62,000.
+16 lanes of 32 bins.
+
+The frozen RTL (commit 14b0dcb) synthesizes to 45,771 cells, 43,446 without buffers and ties, with 9,249 flip-flops,
+under the specification's ceiling of 62,000 cells. The frame queue that absorbs the envelope's frame bursts (design
+review R14) takes about 13,000 of them.
 
 Provisions for the late change
 ------------------------------
