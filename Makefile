@@ -128,8 +128,9 @@ pair-bench:
 	fi
 
 # Sign-off's function checks on the sources
+# Coverage joins them from RTL freeze on.
 signoff-ci:
-	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Continuous integration
 ci: lint merge-bench pair-bench signoff-ci flow-ci test-checks

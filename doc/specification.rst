@@ -382,6 +382,13 @@ value from 12 to 16 nearest that size. The first complete RTL gave 48,223 cells 
 correct for every even ``LANES`` from 12 to 16, and ``LANES`` stops at 16, because the two histogram banks hold exactly
 16 lanes of 32 bins.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 14b0dcb, with the outline derived from it in `Floorplan`_: ``S`` = 2,150 um and
+``die_area_um2`` = 4,622,500. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing
+test, and the commit that makes it names that reason.
+
 The frozen RTL (commit 14b0dcb) synthesizes to 45,771 cells, 43,446 without buffers and ties, with 9,249 flip-flops,
 under the specification's ceiling of 62,000 cells. The frame queue that absorbs the envelope's frame bursts (design
 review R14) takes about 13,000 of them.
