@@ -1888,6 +1888,47 @@ module tb_sardoal_cdp;
     expect_envelope($sformatf("backlog in buffer %0d", buffer));
   endtask
 
+  // Records of one time leave back to back once the first of them leaves, since every record still on its way is
+  // newer. A buffer that wins the tie and then writes port B must not hold back the others.
+  task automatic expect_back_to_back(longint t, int count, string what);
+    int waited;
+    waited = 0;
+    while (!(single_valid === 1'b1 && single_data[24:0] == {21'(t >>> 4), 4'(t & 15)})) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        report_error($sformatf("%s: no record of time %0d on the single port", what, t));
+        return;
+      end
+    end
+    for (int n = 1; n < count; n++) begin
+      @(negedge clk);
+      if (single_valid !== 1'b1 || single_data[24:0] != {21'(t >>> 4), 4'(t & 15)})
+        report_error($sformatf("%s: record %0d of %0d at time %0d not in the next cycle (valid %b data %08h)", what,
+                               n + 1, count, t, single_valid, single_data));
+    end
+  endtask
+
+  task automatic equal_time_case(int buffer);
+    longint a;
+    int     low;
+    low = 2 * buffer;
+    settle_envelope();
+    a = now_word() + 14;
+    phase($sformatf("lanes %0d to %0d at time %0d, then double words in buffer %0d", low, low + 2, 16 * a, buffer));
+    // three records of one time, the third in the next buffer
+    for (int lane = low; lane < low + 3; lane++)
+      must_event(lane, 16 * a, 1);
+    // double words that fill the staging and write port B
+    for (longint w = a + 1; w < a + 13; w++) begin
+      must_event(low, 16 * w + random_range(1, 15), 1);
+      must_event(low + 1, 16 * w + random_range(1, 15), 1);
+    end
+    expect_back_to_back(16 * a, 3, $sformatf("time %0d in lanes %0d to %0d", 16 * a, low, low + 2));
+    drain();
+    expect_envelope($sformatf("double words in buffer %0d", buffer));
+  endtask
+
   task automatic test_pair_burst();
     int trims[LANES];
     int delays[LANES];
@@ -1925,6 +1966,8 @@ module tb_sardoal_cdp;
     phase("the same above word 24576");
     for (int buffer = 0; buffer < BUFFERS; buffer++)
       busy_port_case((buffer + 1) % BUFFERS, buffer);
+    for (int buffer = 0; buffer < BUFFERS - 1; buffer++)
+      equal_time_case(buffer);
     check_counters();
     check_no_loss("backlogs");
   endtask
