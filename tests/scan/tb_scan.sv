@@ -6,7 +6,7 @@ module tb_scan;
 
   localparam int LANES = 12;
   localparam int CHAINS = 8;
-  localparam int MAX_LENGTH = 1200;
+  localparam int MAX_LENGTH = 2000;
 
   logic                clk = 1'b0;
   logic                pclk = 1'b0;
@@ -80,6 +80,14 @@ module tb_scan;
     #40;
     rst_n = 1'b1;
     presetn = 1'b1;
+
+    // Refuse chains longer than the measurement window
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (expected[chain] > MAX_LENGTH) begin
+        $display("scan: chain %0d has %0d flops in the placed design, over the %0d that this bench measures",
+                 chain, expected[chain], MAX_LENGTH);
+        errors++;
+      end
 
     // Flush zeros, then a single one, and count the cycles to each output
     $display("scan: measuring chain lengths");

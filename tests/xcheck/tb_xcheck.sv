@@ -7,7 +7,7 @@ module tb_xcheck;
   localparam int LANES = 12;
 
   logic                clk = 1'b0;
-  logic                rst_n = 1'b0;
+  logic                rst_n;
   logic [16*LANES-1:0] smp_word = '0;
   logic                single_valid;
   logic [31:0]         single_data;
@@ -17,7 +17,7 @@ module tb_xcheck;
   logic                coinc_ready = 1'b1;
   logic [LANES-1:0]    trig_vec;
   logic                pclk = 1'b0;
-  logic                presetn = 1'b0;
+  logic                presetn;
   logic [11:0]         paddr = '0;
   logic                psel = 1'b0;
   logic                penable = 1'b0;
@@ -70,9 +70,13 @@ module tb_xcheck;
   initial begin
     // Leave the core reset out when asked, to show that the check fails
     skip_core_reset = $test$plusargs("skip_core_reset");
+    // Assert both resets as events at time 0, so that they reach the unknown registers before the first edge
     $display("xcheck: holding both resets");
+    presetn = 1'b0;
     if (skip_core_reset)
       rst_n = 1'bx;
+    else
+      rst_n = 1'b0;
     repeat (4) @(posedge pclk);
     if (!skip_core_reset)
       rst_n = 1'b1;
