@@ -3,8 +3,8 @@ Sardoal-CDP design review
 
 The plan was reviewed once before design work, against the requirements alone. Each finding below gives its failing
 case, the fix that the specification now carries, and the test or run that covers it. The last column says whether
-that test or run exists in the repository now. Every bench run named here passes in the sign-off bench build at
-commit 4d68d0d.
+that test or run exists in the repository now. Every bench run named here passed in the full sign-off of run 06
+(commit 0594707).
 
 .. list-table::
    :header-rows: 1

@@ -58,3 +58,12 @@ Runs
      - 2 edges, 3 tracks at global route
      - 0
      - as run 03
+   * - `r06 <r06_freeze_signoff.rst>`_
+     - 0594707 (RTL 14b0dcb, frozen)
+     - full sign-off from a clean checkout, SIGNOFF PASS
+     - +0.739
+     - 0
+     - +0.069 (fast corner)
+     - 1 edge, 1 track at global route
+     - 0
+     - 1,858,660 (1,038,445 cells, 820,215 macros)
