@@ -26,6 +26,10 @@ PNR = $(OPENROAD_EXE) -no_splash -exit
 PROVE_EQUIVALENT = $(CDP_ROOT)/tools/eqcheck.sh
 EQUIVALENCE_FILES = $(addprefix $(CDP_ROOT)/tools/,eqcheck.sh eqcheck.yaml remove_port.py)
 
+# Unit benches in the four-state simulator
+# Arguments: build folder, top, sources, then -- and the plusargs
+UNIT_SIMULATE = bash $(CDP_ROOT)/tools/poppy_unit.sh
+
 # Four-state simulation: the top-level bench and the reset check
 FOUR_STATE_BENCH = $(CDP_ROOT)/tools/poppy_bench.sh
 FOUR_STATE_CHECK = bash $(CDP_ROOT)/tools/poppy_xcheck.sh
