@@ -112,14 +112,14 @@ xcheck:
 
 # Merger unit bench with a reduced coarse-time width
 merge-bench:
-	bash tests/merge/run_merge.sh
+	UNIT_SIM="$(UNIT_SIMULATE)" bash tests/merge/run_merge.sh
 
 # Pair path unit bench: frame queue, coincidence buffer and histogram
 # The mutant must end in the bench's own FAIL line, not in a build error.
 pair-bench:
-	bash tests/pair_path/run_pair_path.sh
+	UNIT_SIM="$(UNIT_SIMULATE)" bash tests/pair_path/run_pair_path.sh
 	@echo "pair-bench: running the mutant, which must fail"
-	@if bash tests/pair_path/run_pair_path.sh --mutant > build/pair_path_mutant.log 2>&1; then \
+	@if UNIT_SIM="$(UNIT_SIMULATE)" bash tests/pair_path/run_pair_path.sh --mutant > build/pair_path_mutant.log 2>&1; then \
 	  echo "pair-bench: FAIL, the mutant passed"; exit 1; \
 	elif grep -q '^FAIL: [0-9]* errors' build/pair_path_mutant.log; then \
 	  echo "pair-bench: the mutant fails, as it must"; \

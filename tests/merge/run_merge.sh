@@ -22,22 +22,16 @@ if [ "${1:-}" = "--mutant" ]; then
 fi
 mkdir -p "$build"
 
-# Build
-echo "building the merger bench in $build"
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-fatal \
-  --top-module tb_merge --Mdir "$build/obj" -o tb_merge \
-  "$merge" "$root/tests/merge/tb_merge.sv" > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "FAIL: build failed"
+# Build and run
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "FAIL: no simulator given, run it as make merge-bench"
   exit 1
-}
-grep '%Warning' "$build/build.log" | grep -v 'tb_merge.sv' || true
-
-# Run
-echo "running with seed $seed"
+fi
+echo "running the merger bench in $build with seed $seed"
 status=0
-"$build/obj/tb_merge" "+seed=$seed" | tee "$build/run.log" || status=$?
-if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$build/run.log"; then
+$UNIT_SIM "$build" tb_merge "$merge" "$root/tests/merge/tb_merge.sv" -- "+seed=$seed" > "$build/bench.log" 2>&1 || status=$?
+cat "$build/bench.log"
+if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$build/bench.log"; then
   echo "merger bench FAILED"
   exit 1
 fi

@@ -9,7 +9,7 @@ module tb_merge;
 
   // Clock and reset
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   always #3.675 clk = ~clk;
 
@@ -225,6 +225,9 @@ module tb_merge;
     int     seed;
     longint start;
     longint expect_strobe;
+
+    // Assert the reset as an event at time 0, so that it reaches the registers before the first edge
+    rst_n = 1'b0;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

@@ -24,26 +24,21 @@ if [ "${1:-}" = "--mutant" ]; then
 fi
 mkdir -p "$build"
 
-# Build
-echo "building the pair path bench in $build"
-verilator --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -CFLAGS -O1 -Wall -Wno-fatal \
-  --top-module tb_pair_path --Mdir "$build/obj" -o tb_pair_path \
+# Build and run
+if [ -z "${UNIT_SIM:-}" ]; then
+  echo "FAIL: no simulator given, run it as make pair-bench"
+  exit 1
+fi
+echo "running the pair path bench in $build with seed $seed"
+status=0
+$UNIT_SIM "$build" tb_pair_path \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$root/tb/cells/sg13g2_slgcp_1.sv" \
   "$root/rtl/cdp_clock_gate.sv" "$root/rtl/cdp_sram_1p256x64.sv" "$root/rtl/cdp_sram_1p256x16.sv" \
   "$queue" "$root/rtl/cdp_pair_buf.sv" "$root/rtl/cdp_hist.sv" \
-  "$root/tests/pair_path/tb_pair_path.sv" > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "FAIL: build failed"
-  exit 1
-}
-grep '%Warning' "$build/build.log" | grep -v -e "$sram" -e 'tb/cells/' | grep -v 'tb_pair_path.sv' || true
-
-# Run
-echo "running with seed $seed"
-status=0
-"$build/obj/tb_pair_path" "+seed=$seed" | tee "$build/run.log" || status=$?
-if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$build/run.log"; then
+  "$root/tests/pair_path/tb_pair_path.sv" -- "+seed=$seed" > "$build/bench.log" 2>&1 || status=$?
+grep -v 'timing check' "$build/bench.log" | tail -n 40
+if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$build/bench.log"; then
   echo "pair path bench FAILED"
   exit 1
 fi

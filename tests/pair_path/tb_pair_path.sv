@@ -12,7 +12,7 @@ module tb_pair_path;
 
   // Clock and reset
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   always #3.675 clk = ~clk;
 
@@ -759,6 +759,8 @@ module tb_pair_path;
   int bins_total;
 
   initial begin
+    // Assert the reset as an event at time 0, so that it reaches the registers before the first edge
+    rst_n = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
