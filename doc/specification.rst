@@ -366,7 +366,8 @@ Clock tree and scan
 
 The ``clk`` tree starts at the inner corner, which is also the centre of the box. Leaves are clustered at 8 or fewer,
 because the library's fanout limit is 8. The SRAM clock pins may arrive early but not late against the register tree's
-mean. The ``pclk`` tree is local to the north edge.
+mean. After the tree is built, a memory clock pin that arrives late at either corner is moved to the input net of a
+plain buffer above it, the earliest that keeps the fanout limit, and the pass repeats until no pin moves (run 06). The ``pclk`` tree is local to the north edge.
 
 Every flip-flop is scanned except synchronizer stages. There are eight chains, each within one clock domain: chains 0
 to 6 hold the ``clk`` flip-flops and chain 7 the ``pclk`` flip-flops. Chains are stitched by location after global
