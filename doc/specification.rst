@@ -149,7 +149,8 @@ multiples) waits in full form, as three 66-bit pair masks with the fine times an
 slot, and its place in the queue holds a marker. A full 12-fold multiple gives 66 pairs in one frame and fits there.
 
 The queue sends up to two records a cycle into the coincidence buffer, both from the head frame, or the head frame's
-last pair and the first of the next frame. A frame that finds the queue full, or a frame with multiples that finds
+last pair and the first of the next frame. While the buffer has room for two records, the queue sends two whenever it
+holds two, so the records of one frame leave in consecutive cycles. A frame that finds the queue full, or a frame with multiples that finds
 the full-form slot taken, is dropped whole, so frames on the port are always complete.
 
 The queue is as deep as the event envelope requires in reject mode. The deepest queue comes from a backlog built by

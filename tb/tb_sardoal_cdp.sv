@@ -1496,6 +1496,64 @@ module tb_sardoal_cdp;
     return lane;
   endfunction
 
+  // Put two reference-lane pairs into one frame of an idle block and require exactly one miss. The reference lane's
+  // event in word a pairs with other in word a, and its event in word a + 1 pairs with third, whose event lies near
+  // the end of word a, so both pairs belong to frame a. The interface leaves the cycle in which each pair comes free.
+  // The check therefore assumes that the frame queue, with nothing else queued, an empty coincidence buffer and
+  // coinc_ready high, sends the two records of its head frame in one cycle or in two consecutive cycles.
+  task automatic hist_miss_case(int ref_lane, int other, int third);
+    bit [31:0] missed_before;
+    bit [31:0] missed_after;
+    bit [31:0] other_before;
+    bit [31:0] other_after;
+    bit [31:0] third_before;
+    bit [31:0] third_after;
+    bit [15:0] missed_step;
+    bit [15:0] other_step;
+    bit [15:0] third_step;
+    int        ref_fine;
+    int        other_fine;
+    int        third_fine;
+    int        next_fine;
+    int        other_bin;
+    int        third_bin;
+    longint    a;
+
+    // choose the times, every other gap at least the window of 4
+    ref_fine = random_range(0, 5);
+    other_fine = ref_fine + random_range((ref_fine < 3) ? -ref_fine : -3, 3);
+    third_fine = random_range(13, 15);
+    next_fine = random_range(0, third_fine - 13);
+    other_bin = other_fine - ref_fine + 16;
+    third_bin = third_fine - next_fine;
+
+    // read the counts before the frame
+    apb_read(REG_HIST_MISSED, missed_before);
+    apb_read(hist_address(other, other_bin), other_before);
+    apb_read(hist_address(third, third_bin), third_before);
+
+    // send the frame and let it drain
+    a = now_word() + 12;
+    must_event(ref_lane, 16 * a + ref_fine, 1);
+    must_event(other, 16 * a + other_fine, 1);
+    must_event(third, 16 * a + third_fine, 1);
+    must_event(ref_lane, 16 * (a + 1) + next_fine, 1);
+    wait_words(40);
+
+    // compare the counts after it
+    apb_read(REG_HIST_MISSED, missed_after);
+    apb_read(hist_address(other, other_bin), other_after);
+    apb_read(hist_address(third, third_bin), third_after);
+    missed_step = missed_after[15:0] - missed_before[15:0];
+    other_step = other_after[15:0] - other_before[15:0];
+    third_step = third_after[15:0] - third_before[15:0];
+    phase($sformatf("frame %0d: lane %0d bin %0d +%0d, lane %0d bin %0d +%0d, HIST_MISSED +%0d", a, other, other_bin,
+                    other_step, third, third_bin, third_step, missed_step));
+    if (other_step > 1 || third_step > 1 || other_step + third_step != 1 || missed_step != 1)
+      report_error($sformatf("histogram: two pairs of frame %0d gave bin steps %0d and %0d and HIST_MISSED +%0d, %s",
+                             a, other_step, third_step, missed_step, "expected one pair binned and one missed"));
+  endtask
+
   task automatic test_histogram();
     int     ref_lane;
     int     offset;
@@ -1534,6 +1592,19 @@ module tb_sardoal_cdp;
         for (int n = 0; n < length; n++)
           hist_pair(ref_lane, other, a + n, random_range(6, 9), random_range(-3, 3));
         wait_words(length + 10);
+      end
+
+      phase("two pairs of one frame: one binned, one missed");
+      set_ctrl(1'b0, 4, 1'b1, ref_lane);
+      wait_words(20);
+      for (int n = 0; n < 8; n++) begin
+        int other;
+        int third;
+        other = other_lane(ref_lane);
+        do
+          third = other_lane(ref_lane);
+        while (third == other);
+        hist_miss_case(ref_lane, other, third);
       end
 
       phase("multiple pairs are not binned");
