@@ -44,9 +44,8 @@ die area of 4,622,500 um2, held by a goal in `signoff/sardoal_cdp.toml`. Later R
 report, a review finding or a failing test. The design is one flat level, so flat timing across a hierarchy does not
 apply.
 
-Still open: one mutant of the frame queue (`cdp_pair_queue.sv:238`) survives with no test through the ports, the
-histogram's balance check would also pass a histogram that never misses, and DRC runs without the kit's extra rules
-(run 06). The production-stepping revision of the late change, made by ECO on this routed base, is not made yet.
+Still open: one mutant of the frame queue (`cdp_pair_queue.sv:238`) survives with no test through the ports, and DRC
+runs without the kit's extra rules (run 06). The production-stepping revision of the late change, made by ECO on this routed base, is not made yet.
 
 ## Building
 
