@@ -26,6 +26,14 @@ PNR = $(OPENROAD_EXE) -no_splash -exit
 PROVE_EQUIVALENT = $(CDP_ROOT)/tools/eqcheck.sh
 EQUIVALENCE_FILES = $(addprefix $(CDP_ROOT)/tools/,eqcheck.sh eqcheck.yaml remove_port.py)
 
+# Equivalence of the ECO netlist with the base netlist, registers paired
+# Arguments: base netlist, ECO netlist, output folder
+PROVE_ECO = bash $(CDP_ROOT)/tools/eqcheck_eco.sh
+
+# Equivalence of a mutant unit with the original, from reset, registers free
+# Arguments: top, output folder, original file, mutant file, sources below the top
+MUTANT_EQUIVALENCE = bash $(CDP_ROOT)/tools/eqcheck_mutant.sh
+
 # Unit benches in the four-state simulator
 # Arguments: build folder, top, sources, then -- and the plusargs
 UNIT_SIMULATE = bash $(CDP_ROOT)/tools/poppy_unit.sh
