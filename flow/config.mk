@@ -27,15 +27,16 @@ export FAST_LIB_FILES = $(CDP_CELLS)_fast_1p32V_m40C.lib $(foreach m,$(CDP_MACRO
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Outline
-# The side is the largest of three sizes, rounded up to 50 um. Cells with scan (the
-# synthesis area plus the scan twins' growth, 0.92 mm2 at 12 lanes) and the ten
-# macros (0.82 mm2) fill 53% of the L core, three quarters of the square less the
-# margins: 2,112 um. The north-west arm holds the 150 um lane band and the stack of
-# three dual-port macros below its top margin: 1,502 um. The bend holds a corridor
+# The side is the largest of three sizes. Cells with scan (the synthesis area plus
+# the scan twins' growth, 0.92 mm2 at 12 lanes) and the ten macros (0.82 mm2) fill
+# 53% of the L core, three quarters of the square less the margins: 2,112 um, the
+# side that the specification's limits lock (die area at most 4,460,544 um2). The
+# north-west arm holds the 150 um lane band and the stack of three dual-port macros
+# below its top margin: 1,502 um. The bend holds a corridor
 # of two halos and 60 um of rows, the coincidence stack and a 60 um mouth east of
 # it: 1,989 um. flow/size_outline.py prints all three after each synthesis, and
 # every place below follows from this value.
-export CDP_SIDE ?= 2150
+export CDP_SIDE ?= 2112
 export CDP_MARGIN_X = 10.08
 export CDP_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(CDP_SIDE) $(CDP_SIDE)
@@ -64,6 +65,10 @@ export POST_PDN_TCL = $(CDP_FLOW)/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+# The placer swells cells until the routes it foresees just fit, and the repairs after it then
+# add buffers into the merger's crowded rows, one track over. It aims at 95% of the tracks instead.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95
+export PRE_GLOBAL_PLACE_TCL = $(CDP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CDP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CDP_FLOW)/place_checks.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -22,6 +22,13 @@ foreach row [$::cdp_block getRows] {
 # Keep cells out of the notch
 odb::dbBlockage_create $::cdp_block 0 0 [cdp_um $clear] [cdp_um $clear]
 
+# Keep cells off the notch's inner corner
+# The notch's obstruction takes half the tracks of the gcells at its inner corner, where the clock
+# port enters and nets between the two arms turn. Logic placed there ran one track over in them.
+set corner [expr {$::cdp_half + $::cdp_corner_keepout}]
+odb::dbBlockage_create $::cdp_block [cdp_um [expr {$::cdp_half - $::cdp_corner_keepout}]] \
+  [cdp_um [expr {$::cdp_half - $::cdp_corner_keepout}]] [cdp_um $corner] [cdp_um $corner]
+
 # Keep wires out of the notch
 foreach layer [$::cdp_tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue

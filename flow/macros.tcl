@@ -76,7 +76,8 @@ if {[llength $buffers] < 2 || [llength $buffers] % 2} {
   error "macros: [llength $buffers] record buffers do not split between the arms"
 }
 set pins {up down up down up down up down}
-foreach first [list 0 $arm] x [list [expr {$right - $dual_width}] $left] y [list $low [expr {$half + $lane_band}]] {
+foreach first [list 0 $arm] x [list [expr {$right - $dual_width}] [expr {$left + $::cdp_west_channel}]] \
+  y [list $low [expr {$half + $lane_band}]] {
   for {set index 0} {$index < $arm} {incr index} {
     set inst [lindex $buffers [expr {$first + $index}]]
     set top [cdp_put $inst $x $y [lindex $pins $index] up]

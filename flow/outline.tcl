@@ -15,6 +15,12 @@ set ::cdp_core [list [expr {[$core xMin] / double($::cdp_dbu)}] [expr {[$core yM
 # Notch and its keep-out band
 # Rows and cells stay 2 um clear of the notch edges, which leaves the lane pins free to reach.
 set ::cdp_band 2.0
+set ::cdp_corner_keepout 30.0
+
+# Routing channel west of the north-west stack
+# Nets between the lane band and the channels of the north-west record buffers run round the
+# stack's west end. With the stack flush with the core, only the die margin carried them.
+set ::cdp_west_channel 20.0
 
 proc cdp_um {value} {
   return [expr {round($value * $::cdp_dbu)}]

@@ -35,6 +35,17 @@ def cell_areas(path):
     return areas
 
 
+def configured_side():
+    """Side that flow/config.mk sets."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
+    with open(path) as config:
+        for line in config:
+            found = re.match(r"\s*export\s+CDP_SIDE\s*\??=\s*([0-9.]+)", line)
+            if found:
+                return float(found.group(1))
+    sys.exit("size: no CDP_SIDE in " + path)
+
+
 def l_core(side):
     return (side - 2 * MARGIN) ** 2 - (side / 2 + BAND - MARGIN) ** 2
 
@@ -66,7 +77,7 @@ def main():
     stack = arm * DUAL_HEIGHT + (arm // 2) * FACING + ((arm - 1) // 2) * BACKING
     floor = 2 * (LANE_BAND + stack + MARGIN)
     bend = 2 * (MARGIN + FACING + WIDE_WIDTH + MOUTH)
-    chosen = math.ceil(max(side, floor, bend) / 50.0) * 50
+    chosen = math.ceil(max(side, floor, bend))
     print(f"all cells {total}")
     print(f"logic cells {total - buffers} (buffers and ties aside)")
     print(f"flops {flops}")
@@ -75,7 +86,11 @@ def main():
     print(f"side for {UTILIZATION:.0%} of the L core {side:.0f} um")
     print(f"side for the north-west stack {floor:.0f} um")
     print(f"side for the corridor, the coincidence stack and its east mouth {bend:.0f} um")
-    print(f"side rounded up to 50 um {chosen}")
+    print(f"side, the largest of the three {chosen} um")
+    configured = configured_side()
+    used = cell_area + growth + macro_area
+    print(f"starting utilization over the L core at the configured side of {configured:.0f} um "
+          f"{100.0 * used / l_core(configured):.1f}%")
 
 
 if __name__ == "__main__":

@@ -79,3 +79,9 @@ max = 0
 [[goal]]
 figure = "bench_trigger_latency"
 max = 6
+
+# Outline fixed at RTL freeze: 53% starting utilization of the L core by the frozen
+# netlist's cells with scan and its ten macros gives a square of 2,112 um
+[[goal]]
+figure = "die_area_um2"
+max = 4460544
