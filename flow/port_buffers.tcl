@@ -40,18 +40,18 @@ foreach bterm [$block getBTerms] {
   $cell setPlacementStatus PLACED
 
   # Split the net at the buffer
+  # The port stays on its own net, so no inner net keeps a port's name. An inner net named like
+  # an output port read in the DEF as a second driver of that port.
+  foreach iterm $cells {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $cells {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $inner
+    [$cell findITerm A] connect $inner
+    [$cell findITerm X] connect $net
   }
   puts "ports: buffer added at $name"
   incr added
