@@ -149,9 +149,12 @@ multiples) waits in full form, as three 66-bit pair masks with the fine times an
 slot, and its place in the queue holds a marker. A full 12-fold multiple gives 66 pairs in one frame and fits there.
 
 The queue sends up to two records a cycle into the coincidence buffer, both from the head frame, or the head frame's
-last pair and the first of the next frame. While the buffer has room for two records, the queue sends two whenever it
-holds two, so the records of one frame leave in consecutive cycles. A frame that finds the queue full, or a frame with multiples that finds
-the full-form slot taken, is dropped whole, so frames on the port are always complete.
+last pair and the first of the next frame. It takes a pair from the next frame only when that frame holds at least
+two, so a frame of one pair always leaves in a cycle of its own. While the buffer has room for two records, the queue
+sends two whenever the head frame holds two, or holds one and the next frame holds two or more, so the records of one
+frame leave in consecutive cycles.
+A frame that finds the queue full, or a frame with multiples that finds the full-form slot taken, is dropped whole, so
+frames on the port are always complete.
 
 The queue is as deep as the event envelope requires in reject mode. The deepest queue comes from a backlog built by
 heavy words, followed by frames of one pair each that wait behind it while it drains. A word with all 12 lanes and six

@@ -1,26 +1,42 @@
 #!/bin/bash
 # Pair path unit bench
-# Usage: run_pair_path.sh [--mutant]. With --mutant the bench runs against a copy of the frame queue that borrows
-# the last pair of a one-pair next frame, and it must end in FAIL.
+# Usage: run_pair_path.sh [--mutant NAME]. With a mutant the bench runs against a broken copy of the frame queue,
+# and it must end in FAIL. The mutants:
+#   borrow-one      borrows the last pair of a one-pair next frame
+#   next-lane11     never counts lane 11 as owning a pair of the next frame
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/pair_path
+build=${PAIR_BUILD:-$root/build/pair_path}
 queue=$root/rtl/cdp_pair_queue.sv
 seed=${SEED:-1}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Make the broken copy
 if [ "${1:-}" = "--mutant" ]; then
-  build=$build/mutant
+  mutant=${2:-}
+  case "$mutant" in
+    borrow-one)
+      edit='s/assign borrow = ~head_two & next_two;/assign borrow = ~head_two \& (|next_pending);/' ;;
+    next-lane11)
+      edit='s/next_pending\[k\] = next_compact & (slot\[1\]\.owners\.partner\[k\] != 4'"'"'(k));/next_pending[k] = next_compact \& (slot[1].owners.partner[k] != 4'"'"'(k)) \& (k != 11);/' ;;
+    *)
+      echo "FAIL: unknown mutant '$mutant', give borrow-one or next-lane11"
+      exit 2 ;;
+  esac
+  build=$build/mutant_$mutant
   mkdir -p "$build"
-  sed 's/assign borrow = ~head_two & next_two;/assign borrow = ~head_two \& (|next_pending);/' "$queue" > "$build/cdp_pair_queue.sv"
-  if cmp -s "$queue" "$build/cdp_pair_queue.sv"; then
-    echo "FAIL: the mutant edit did not apply"
+  sed "$edit" "$queue" > "$build/cdp_pair_queue.sv"
+  if [ "$(diff "$queue" "$build/cdp_pair_queue.sv" | grep -c '^>')" -ne 1 ]; then
+    echo "FAIL: the mutant edit did not change exactly one line"
     exit 2
   fi
   queue=$build/cdp_pair_queue.sv
-  echo "mutant: $queue"
+  echo "mutant $mutant: $queue"
+  diff "$root/rtl/cdp_pair_queue.sv" "$queue" | grep '^>' || true
+elif [ -n "${1:-}" ]; then
+  echo "FAIL: unknown option $1"
+  exit 2
 fi
 mkdir -p "$build"
 

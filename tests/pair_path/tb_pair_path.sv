@@ -401,6 +401,63 @@ module tb_pair_path;
     global_word++;
   end
 
+  // Send rule: records still held in the queue, by frame, head first
+  // In every cycle that the port takes, the queue sends two records when the head frame holds two, or when the
+  // head frame holds its last and the next frame holds two or more, the last pair with the next frame's first.
+  // A one-pair next frame is not borrowed from, so the queue then sends one. Frames in full form are not modelled,
+  // and the check runs only in reject mode.
+  int pace_frames [$];
+  bit pace_on = 1'b0;
+  bit pace_lost = 1'b0;
+  int pace_due = -1;
+  int pace_arrived = 0;
+  int pace_takes = 0;
+  int pace_borrows = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && pace_on) begin
+      int head;
+
+      // Compare the records sent at the last edge that took
+      if (pace_due >= 0 && $countones(pair_valid) != pace_due) begin
+        fail($sformatf("the queue sent %0d where the send rule asks for %0d records", $countones(pair_valid), pace_due));
+        pace_on = 1'b0;
+        pace_lost = 1'b1;
+      end
+      pace_due = -1;
+
+      // Add the frame of the last edge unless it was dropped
+      if (pace_arrived > 0 && !drop_strobe) begin
+        pace_frames.push_back(pace_arrived);
+      end
+      pace_arrived = frame_valid ? $countones(frame_cc) + $countones(frame_x) + $countones(frame_y) : 0;
+
+      // Work out what this edge sends
+      if (!pair_valid[0] || pair_ready) begin
+        pace_takes++;
+        pace_due = 0;
+        if (pace_frames.size() > 0) begin
+          head = pace_frames[0];
+          if (head >= 2) begin
+            pace_due = 2;
+            pace_frames[0] = head - 2;
+          end else if (pace_frames.size() > 1 && pace_frames[1] >= 2) begin
+            pace_due = 2;
+            pace_frames[0] = 0;
+            pace_frames[1] = pace_frames[1] - 1;
+            pace_borrows++;
+          end else begin
+            pace_due = 1;
+            pace_frames[0] = 0;
+          end
+          if (pace_frames[0] == 0) begin
+            void'(pace_frames.pop_front());
+          end
+        end
+      end
+    end
+  end
+
   // Scoreboard: every pair of a kept frame once, frames whole, in order and numbered
   function automatic void check_record(logic [63:0] data);
     logic [58:0] key;
@@ -598,7 +655,18 @@ module tb_pair_path;
     before_given = given;
     before_kept = kept;
     peak = 0;
+    pace_frames.delete();
+    pace_due = -1;
+    pace_arrived = 0;
+    pace_takes = 0;
+    pace_borrows = 0;
+    pace_lost = 1'b0;
+    pace_on = !flag_mode;
     run_scenario(base, ready_percent, hold_low_from, hold_low_for);
+    pace_on = 1'b0;
+    if (!pace_lost && pace_frames.size() != 0) begin
+      fail($sformatf("send rule model still holds %0d frames after the drain", pace_frames.size()));
+    end
     // Frames not seen after the drain were dropped at the end of the scenario
     for (int f = next_frame; f < expected.size(); f++) begin
       forget_frame(f);
@@ -617,6 +685,9 @@ module tb_pair_path;
     $display("%s: %0d words, %0d frames, %0d kept, %0d dropped, excess %0d of %0d, queue peak %0d of %0d%s", name, words,
              given - before_given, kept - before_kept, drops - before_drops, worst, ALLOWANCE, peak, $bits(u_queue.slot_valid),
              note);
+    if (!flag_mode) begin
+      $display("%s: send rule checked on %0d cycles, %0d borrows", name, pace_takes, pace_borrows);
+    end
     if (expect_no_drop && worst > ALLOWANCE) begin
       fail($sformatf("bench scenario exceeds the envelope, excess %0d", worst));
     end
@@ -832,6 +903,27 @@ module tb_pair_path;
       end
     end
     play("deepest", 100, 0, 0, 1'b1);
+
+    // A three-pair frame, then a two-pair frame with one pair owned by each lane in turn
+    // The head frame's last pair must leave with the next frame's first, whichever lane owns it.
+    begin_scenario("borrow", 6 * LANES, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int a;
+      int low;
+      int high;
+      a = 6 * lane;
+      low = (lane + 3) % LANES;
+      high = (lane + 7) % LANES;
+      add_owned(a, 0, 1, 1'b0);
+      add_owned(a, 2, 3, 1'b0);
+      add_owned(a, 4, 5, 1'b0);
+      add_owned(a + 1, lane, (lane + 5) % LANES, 1'b1);
+      add_owned(a + 1, low < high ? low : high, low < high ? high : low, 1'b0);
+    end
+    play("borrow", 100, 0, 0, 1'b1);
+    if (pace_borrows != LANES) begin
+      fail($sformatf("borrow: the send rule saw %0d borrows for %0d lanes", pace_borrows, LANES));
+    end
 
     // Random traffic inside the envelope
     for (int k = 0; k < 6; k++) begin
