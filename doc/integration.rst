@@ -6,54 +6,336 @@ notch holds the sampler, join the sampler's lane pins and word clock across the 
 and APB ports to the rest of the chip. This page lists what you need for that. The behaviour at the ports is in the
 Sardoal-CDP interface document.
 
-Hand-off views
---------------
+Revisions
+---------
 
-``make handoff`` builds every view into ``build/handoff/`` from a clean checkout.
+The block is handed off in two revisions. Each has a full set of views, and both have the same pins, outline and
+supply grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 20 68
+
+   * - Revision
+     - Stepping
+     - Source
+   * - ``base``
+     - First stepping
+     - The routed layout of the main flow, with the constraints of the project
+   * - ``eco``
+     - Production stepping
+     - An ECO on the routed base. Its constraints are the base constraints with 60 ps of hold uncertainty in place of
+       40 ps and a transition limit of 0.75 ns in place of 1.0 ns
+
+Hand-off views
+--------------
+
+Each revision's views are written into a folder of their own, ``build/flow/handoff/base/`` and
+``build/flow/handoff/eco/``. Logs, the read-back summary and the insertion delay tables go to
+``build/flow/handoff/work/<revision>/``. None of these files are committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
    * - View
      - Content
    * - ``sardoal_cdp.gds``
-     - Layout with the kit cells and SRAMs merged
+     - Layout with the kit cells and the ten SRAMs merged
    * - ``sardoal_cdp.lef``
-     - Abstract of the L: the bounding box with an ``OVERLAP`` obstruction over the notch, pins, and obstructions on
-       Metal1 to Metal5 and TopMetal1
+     - Abstract of the L: pins, obstructions on Metal1 to Metal5 and TopMetal1, the ``VDD`` and ``VSS`` straps on
+       TopMetal1 as supply pins, and the outline on the ``OVERLAP`` layer (see `Placing the block`_)
    * - ``sardoal_cdp_<corner>.lib``
-     - Timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session with only
-       that corner loaded
+     - Timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - ``sardoal_cdp.v``
      - Routed netlist, with scan
    * - ``sardoal_cdp_<corner>.spef``
-     - Extracted parasitics
+     - Parasitics at the same three corners
    * - ``sardoal_cdp_<mode>.sdc``
-     - Constraints of the ``func``, ``shift`` and ``capture`` modes
-   * - ``sige_sampler``
-     - The sampler's black-box view: LEF with the lane pins in notch order, Liberty at the three corners, and the
-       behavioural model that the testbench uses
+     - Constraints of the ``func``, ``shift`` and ``capture`` modes, for the netlist and parasitics above
+   * - ``views/sige_sampler/`` (in the repository)
+     - The sampler's black-box view, see `Sampler view`_
+
+Each timing view is written in a session of its own with only that corner loaded, the SRAMs at the kit's matching
+corner (``fast_1p32V_m55C`` for the fast one). It is written from the functional constraints, with the driving cells
+taken out so that no driver delay enters the clock arcs, the clocks propagated and no source latency. The 5% derates
+are in the setup and hold arcs, and clock uncertainty is not. The views leave out the bounds on the ``clk`` to
+``pclk`` crossings, which only makes a port path through a crossing look tighter than it is.
+
+The platform has one set of extraction rules, and they are nominal. The three SPEF files come from one extraction of
+the routed DEF with those rules. ``typ_1p20V_25C`` is nominal, ``slow_1p08V_125C`` has every capacitance 12% higher
+and ``fast_1p32V_m40C`` 12% lower, and resistance stays nominal in all three. These are the RC corners that the
+sign-off timing uses.
+
+The constraint files are the project's constraints read on the routed layout in each mode and written out by the timer.
+The project's constraints count the port budgets from the mean clock arrival at the registers through a helper of the
+sign-off command. In the written files each port delay names a reference register instead (``-reference_pin``), the
+register nearest that mean at all three corners, so the files read in any timing session with the netlist and need no
+sign-off installation. Read the netlist and the SPEF first. The clocks are propagated by the files themselves.
+
+Building the views
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make handoff``
+     - Runs the layout stages whose inputs changed, copies the results to ``build/flow/results/``, draws the routed
+       picture and builds the base revision's views
+   * - ``make eco-handoff``
+     - Runs the ECO where its inputs changed (``make eco``) and builds the production stepping's views
+   * - ``make handoff-views REVISION=base`` (or ``eco``)
+     - Builds one revision's views from routed results that are already there, without any layout stage.
+       ``VIEW_RESULTS`` names another folder of ``6_final.*`` files
+   * - ``make insertion-delay REVISION=base`` (or ``eco``)
+     - Builds the parasitics and constraints where needed and only the insertion delay tables
+
+Each step below is a stage that is redone only when its inputs change. Three of them end with a check, and each check
+is run on a bad input in the same stage and must fail there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Step
+     - Files
+     - How they are made, and the check
+   * - Copy
+     - ``.gds``, ``.v``
+     - Copied from ``6_final.gds`` and ``6_final.v``
+   * - Parasitics
+     - ``.spef``
+     - OpenROAD's extraction, ``flow/handoff_parasitics.tcl``
+   * - Constraints
+     - ``.sdc``
+     - OpenROAD's timer with all three corners loaded, ``flow/handoff_constraints.tcl`` and ``scripts/handoff_sdc.py``.
+       ``scripts/check_plain_sdc.sh`` reads each file in a fresh ``sta`` session that refuses anything from the
+       sign-off installation. The revision's own constraint file must fail it
+   * - Timing views
+     - ``.lib``
+     - The layout tool's ``write_timing_model``, ``flow/handoff_timing.tcl``, one session a corner
+   * - Abstract
+     - ``.lef``
+     - The layout tool's ``write_abstract_lef -bloat_occupied_layers``, then ``scripts/abstract_lef.py``, which
+       replaces its obstructions, because they cover the notch and TopMetal2 and bury the pins
+   * - Insertion delay
+     - tables in the work folder
+     - ``scripts/insertion_delay.sh`` runs ``flow/insertion_delay.tcl`` in OpenROAD, one session a corner, on the
+       routed DEF with that corner's SPEF. Every driver with a load must have parasitics, and a session without the
+       SPEF must fail
+   * - Read-back
+     - ``read_views.txt`` in the work folder
+     - ``scripts/read_views.sh`` reads the abstract and the three timing views in a fresh OpenROAD session with the
+       sampler's view, as a chip would, and checks the SRAMs in the GDS. An abstract without one pin and a GDS with
+       one SRAM emptied must fail
 
 Placing the block
 -----------------
 
-The bounding box is a square of side ``S``. The notch is its south-west quadrant. Lane ``i`` of ``smp_word`` has its 16
-pins together in bit order: lanes 0 to 5 along the notch's east edge from south to north, lanes 6 to 11 along its north
-edge from east to west. ``clk`` enters at the inner corner of the notch. The record and trigger ports face east, toward
-the DAQ serializer, and the APB, reset and test ports face north.
+The bounding box is a square of side ``S``, 2,112 um in the build that made the figures on this page. The notch is its
+south-west quadrant. In the abstract, ``SIZE`` is the whole square and the ``OVERLAP`` layer covers only the L, as two
+rectangles, so a placer lets the sampler's abstract sit in the notch. Obstructions cover the L on Metal1 to Metal5 and
+on TopMetal1, cut back from each pin by the layer's widest spacing. No layer is obstructed over the notch, and
+TopMetal2 is obstructed nowhere.
 
-Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 is free
-for the chip. Connect the block from TopMetal2 through vias onto its TopMetal1 straps. The block's static IR drop limit
-is 3% of the supply at its own level, so the chip's grid above it needs its own share of the budget.
+Every signal pin is a stub 0.2 um wide and 1 um deep at the edge of the L, Metal3 on an upright edge and Metal4 on a
+level one. Lane ``i`` of ``smp_word`` has its 16 pins together in bit order. The positions below are for
+``S`` = 2,112 um, and they move with ``S``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 46 20
+
+   * - Edge and direction
+     - Layer
+     - Ports, in order
+     - Span (um)
+   * - Notch east edge (x = S/2), south to north
+     - Metal3
+     - ``smp_word[0]`` to ``smp_word[95]``, lanes 0 to 5
+     - y 26.88 to 1,040.76
+   * - Notch north edge (y = S/2), east to west
+     - Metal4
+     - ``smp_word[96]`` to ``smp_word[191]``, lanes 6 to 11
+     - x 1,040.64 to 26.88
+   * - Inner corner of the notch
+     - Metal4
+     - ``clk``, on the notch north edge
+     - x 1,055.52
+   * - East edge (x = S), south to north
+     - Metal3
+     - ``single_valid``, ``single_data[0:31]``, ``single_ready``, ``coinc_valid``, ``coinc_data[0:63]``,
+       ``coinc_ready``, ``trig_vec[0:11]``
+     - y 1,078.56 to 1,672.02
+   * - North edge (y = S), west to east
+     - Metal4
+     - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0:31]``,
+       ``prdata[0:31]``, ``pready``, ``pslverr``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+     - x 1,061.76 to 1,251.36
+
+Sampler view
+------------
+
+``views/sige_sampler/`` holds the sampler as a black box, written by its generator from the flow's outline and the
+RTL's lane count. Its LEF is a square of side ``S``/2 for the notch. Each of its pins faces the block's pin of the same
+name and abuts it, so the two connect without routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Sampler edge and direction
+     - Layer
+     - Pins, in order
+   * - East edge, south to north
+     - Metal3
+     - ``smp_word[0]`` to ``smp_word[95]``, outputs
+   * - North edge, east to west
+     - Metal4
+     - ``clk`` at the north-east corner, an output, then ``smp_word[96]`` to ``smp_word[191]``, outputs
+
+Its supply pins ``VDD`` and ``VSS`` are one TopMetal1 strap each. Its Liberty views at the three corners launch the
+words on the rising edge of its ``clk`` pin, at the earliest 0.60, 0.45 and 0.30 ns and at the latest 3.00, 2.20 and
+1.60 ns (slow, typical, fast). The views give the early and late launch as two timing groups, which OpenSTA reads as one
+(warning STA-1214), so the early launch is compared with the block by hand in `Port timing at the clock pins`_.
+``sige_sampler.sv`` is the behavioural model that the testbench uses.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps. TopMetal2 is free for the chip: connect the block from TopMetal2
+through TopVia2 onto the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Pin
+     - Straps
+   * - ``VSS``
+     - TopMetal1, upright, 2.2 um wide, every 75.6 um from x = 22.58 um, over the L only
+   * - ``VDD``
+     - TopMetal1, upright, 2.2 um wide, every 75.6 um from x = 60.38 um, over the L only
+
+The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.092% on
+``VDD`` and 0.079% on ``VSS`` (sign-off of run 07, first stepping). The chip's grid down to the block's pins can
+therefore take up to 2.90% on ``VDD`` and 2.92% on ``VSS``. The block drew 55.3 mW on the workload in the same run,
+and the production stepping's figures are in run 08.
 
 Clocks and resets
 -----------------
 
 ``clk`` is the sampler's 136 MHz word clock. Its tree starts at the inner corner of the notch. The sampler launches its
-words on the same clock, and the block budgets 3.3 ns of input delay against the mean arrival of its registers' clock.
-``pclk`` is the 50 MHz APB clock, asynchronous to ``clk``. Both resets are asserted asynchronously and released through
-synchronizers inside the block. In test mode the synchronizers are bypassed.
+words on the same clock. ``pclk`` is the 50 MHz APB clock, asynchronous to ``clk``. Both resets are asserted
+asynchronously and released through synchronizers inside the block. In test mode the synchronizers are bypassed.
+
+The insertion delay runs from the clock pin to the clock pins of the edge-triggered registers and of the SRAMs, with an
+ideal edge at the pin and without derates. It is the least early and the greatest late arrival over the sinks. The
+flow keeps the SRAM clock pins ahead of the registers' mean, and the earliest, on one coincidence SRAM, is 39 ps behind
+the ``clk`` pin at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 23 23
+
+   * - Clock
+     - Sinks
+     - ``slow_1p08V_125C`` min / max (ns)
+     - ``typ_1p20V_25C`` min / max (ns)
+     - ``fast_1p32V_m40C`` min / max (ns)
+   * - ``clk``
+     - 9,159 registers
+     - 1.555 / 1.856
+     - 1.002 / 1.183
+     - 0.684 / 0.801
+   * - ``clk``
+     - 16 SRAM clock pins
+     - 0.039 / 1.125
+     - 0.035 / 0.720
+     - 0.032 / 0.494
+   * - ``pclk``
+     - 90 registers
+     - 0.362 / 0.384
+     - 0.232 / 0.248
+     - 0.162 / 0.176
+
+These figures come from the views of both steppings of runs 07 and 08, and run 08 records them. The production
+stepping's views gave the same table but for 0.721 ns in place of 0.720 ns at the typical corner's SRAM maximum. The timing views' clock tree arcs agree with the register figures to 1 ps (1.857 ns late
+at the slow corner with an ideal edge).
+
+Port timing at the clock pins
+-----------------------------
+
+The constraints budget every port against the mean clock arrival at the block's registers, through the reference
+register. For the chip, the same budgets count from the rising edge at the block's ``clk`` or ``pclk`` pin. An input
+must arrive no later than the max figure and must not change before the min figure after that edge. For an output, the
+block meets an output delay up to the max figure against the edge at the pin, and the output does not change before
+the min figure, negated, after that edge. The reference register sits 1.711, 1.097 and 0.745 ns behind the ``clk`` pin
+and 0.374, 0.243 and 0.171 ns behind the ``pclk`` pin (slow, typical, fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 7 11 15 15 14
+
+   * - Ports
+     - Dir
+     - Clock
+     - Against the register, min / max (ns)
+     - ``slow_1p08V_125C`` at the pin (ns)
+     - ``typ_1p20V_25C`` at the pin (ns)
+     - ``fast_1p32V_m40C`` at the pin (ns)
+   * - ``smp_word``
+     - in
+     - ``clk``
+     - 0.00 / 3.30
+     - 1.711 / 5.011
+     - 1.097 / 4.397
+     - 0.745 / 4.045
+   * - ``single_ready``, ``coinc_ready``, ``scan_in[6:0]``
+     - in
+     - ``clk``
+     - 0.00 / 3.70
+     - 1.711 / 5.411
+     - 1.097 / 4.797
+     - 0.745 / 4.445
+   * - ``single_valid``, ``single_data``, ``coinc_valid``, ``coinc_data``, ``trig_vec``, ``scan_out[6:0]``
+     - out
+     - ``clk``
+     - 0.00 / 3.70
+     - -1.711 / 1.989
+     - -1.097 / 2.603
+     - -0.745 / 2.955
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``scan_in[7]``
+     - in
+     - ``pclk``
+     - 0.00 / 8.00
+     - 0.374 / 8.374
+     - 0.243 / 8.243
+     - 0.171 / 8.171
+   * - ``prdata``, ``pready``, ``pslverr``, ``scan_out[7]``
+     - out
+     - ``pclk``
+     - 0.00 / 8.00
+     - -0.374 / 7.625
+     - -0.243 / 7.757
+     - -0.171 / 7.829
+
+The table is for the functional mode. In the test modes both clocks run at 40 ns, and the scan ports have 10 ns
+against the register in place of 3.7 and 8 ns.
+
+The timing views show what the block needs at its pins. At ``smp_word`` the worst bit needs the word until 1.193, 0.764
+and 0.518 ns after the ``clk`` edge at the pin (slow, typical, fast), and its setup time is below zero at every corner.
+The sampler view's earliest launch, 0.60, 0.45 and 0.30 ns, is shorter than that by 0.593, 0.314 and 0.218 ns, so
+with the sampler's ``clk`` output wired straight to the block, as the two views abut, the words miss hold at the
+block's pin registers by those amounts. The block's budget counts from its registers' mean clock arrival, as the
+specification's port budgets do, and the sampler view's early launch counts from the clock at its own pins. This is an
+open item of the interface: the sampler must hold each word for the block's figures above after its clock edge, or
+the word path needs that much delay ahead of the block's pins. These figures are from the read-back of run 08, and the
+production stepping's views give the same.
 
 Test
 ----
