@@ -323,12 +323,13 @@ drc-extra-eco: eco
 	  > $(B)/drc_extra/eco.txt; status=$$?; cat $(B)/drc_extra/eco.txt; exit $$status
 
 # Full sign-off of both steppings
-# The first stepping's sign-off runs while the ECO builds the production stepping, whose sign-off
-# follows. The project's own checks run after them, and every one of them runs whatever the verdicts.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-signoff: handoff
+# The first stepping's sign-off runs while its views and the production stepping are built, and the
+# production stepping's sign-off follows. The project's own checks run after them, and every one of
+# them runs whatever the verdicts. SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+signoff: results
 	status=0; \
 	{ signoff run signoff/sardoal_cdp.toml --out build/signoff_full $(SIGNOFF_FLAGS); echo $$? > build/signoff_full.status; } & \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	wait; test "$$(cat build/signoff_full.status)" = 0 || status=1; \
 	signoff run signoff/sardoal_cdp_eco.toml --out build/signoff_eco $(SIGNOFF_FLAGS) || status=1; \

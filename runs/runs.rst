@@ -67,3 +67,21 @@ Runs
      - 1 edge, 1 track at global route
      - 0
      - 1,858,660 (1,038,445 cells, 820,215 macros)
+   * - `r07 <r07_locked_outline.rst>`_
+     - 5729f93 (RTL 14b0dcb, frozen)
+     - first stepping at the locked 2,112 um outline, full sign-off, all checks but record
+     - +0.669
+     - 0
+     - +0.045 (fast corner)
+     - 1 edge, 1 track at global route
+     - 0
+     - 1,852,950 (1,032,735 cells, 820,215 macros)
+   * - `r08 <r08_production_eco.rst>`_
+     - 82a1897
+     - production stepping by ECO on run 07, full sign-off, all checks but record
+     - +0.669
+     - 0
+     - +0.065 (fast corner, 60 ps)
+     - ECO route of 20 nets
+     - 0
+     - 1,853,026 (1,032,811 cells, 820,215 macros)

@@ -6,57 +6,77 @@ word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a prog
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
 level, `sardoal_cdp`, of about 46,000 cells, shaped as an L around the sampler.
 
-![Routed layout](runs/r06_route.png)
+Release 1.0 holds two steppings of the block. The first stepping is laid out from the frozen RTL. The production
+stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
+data-net transition), with the same clock tree, SRAMs, pins and function.
+
+![Routed layout](runs/r07_route.png)
 
 ## Targets and results
 
 Each figure names the run record under [runs/](runs/runs.rst) that made it, and that record names its commit.
 
-| Target | Specification | Measured | Run (commit) |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 7.35 ns | WNS +0.739 ns, TNS 0, in every mode | r06 (0594707) |
-| Hold, slow and fast corners | 40 ps uncertainty | +0.069 ns (fast corner) | r06 (0594707) |
-| APB clock | 20 ns | met in every mode | r06 (0594707) |
-| Lane count | 12 to 16, nearest 31,000 logic cells | 12 lanes, 31,428 logic cells at the trial synthesis | r01 (4605483) |
-| Cells | at most 62,000 | 45,771 synthesized (43,446 without buffers and ties) | r06 (0594707) |
-| Outline | side from 53% starting utilization over the L | S = 2,150 um, die_area_um2 4,622,500 (the rule gives 2,112 um) | r06 (0594707) |
-| Data-net transition | at most 1.0 ns | met (electrical 28 of 28) | r06 (0594707) |
-| Hold buffers | under 8% of cell area | 0.80% (730 cells, `make hold-share`) | r06 (0594707) |
-| Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean in the routed netlist (`make scan-shift`) | r06 (0594707) |
-| DRC, LVS, antennas, routing | clean | clean (DRC without the kit's extra rules) | r06 (0594707) |
-| Static IR drop | 3% per rail | 0.107% on VDD, 0.080% on VSS, fed at the TopMetal1 pins | r06 (0594707) |
-| Power on the workload | | 56.9 mW | r06 (0594707) |
-| Single records a cycle, workload | at least 0.99 | 1.0000 | r06 (0594707) |
-| Coincidence records a cycle with a backlog | at least 0.99 | 1.00 | r06 (0594707) |
-| Records lost in the workload | 0 | 0 | r06 (0594707) |
-| Trigger latency at coarse delay 0, any trim | at most 6 cycles | 6 (5 unless the trim moves the edge into the next word) | r06 (0594707) |
-| Bench, coverage, mutants, gate simulation | pass | pass (29 of 30 and 18 of 20 mutants caught, three survivors explained in r06) | r06 (0594707) |
+| Target | Specification | First stepping | Production stepping | Run |
+|---|---|---|---|---|
+| Core clock, setup at the slow corner | 7.35 ns | WNS +0.669 ns, TNS 0, in every mode | WNS +0.669 ns, TNS 0, in every mode | r07, r08 |
+| Hold, slow and fast corners | 40 ps uncertainty (first), 60 ps (production) | +0.045 ns at the fast corner, 40 ps | +0.065 ns at the fast corner, 60 ps (the first stepping gave +0.023 ns at 60 ps) | r07, r08 |
+| APB clock | 20 ns | met in every mode | met in every mode | r07, r08 |
+| Data-net transition | at most 1.0 ns (first), 0.75 ns (production) | worst 0.772 ns (5 nets over 0.75 ns) | worst 0.711 ns, no net over 0.75 ns | r07, r08 |
+| ECO size | at most 1,500 instances changed, moves up to 10 um | | 9 added, 2 resized, 1 moved (11 instances), largest move 0.48 um | r08 |
+| Hold buffers | under 8% of cell area | 1.19% (990 cells) | 1.19% (993 cells) | r07, r08 |
+| ECO equivalence | the ECO netlist equal to the first stepping's | | proved, registers paired, scan included | r08 |
+| Lane count | 12 to 16, nearest 31,000 logic cells | 12 lanes, 31,428 logic cells at the trial synthesis | same | r01 |
+| Cells | at most 62,000 | 45,771 synthesized (43,446 without buffers and ties) | same netlist plus 9 cells | r07 |
+| Outline | side from 53% starting utilization over the L | S = 2,112 um, die area 4,460,544 um2, 53.0% starting utilization over the L core (`flow/size_outline.py`) | same | r07 |
+| Global route | no overflow before detailed routing | 1 edge 1 track over, with free tracks (open) | the ECO's incremental route | r07 |
+| Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r07, r08 |
+| DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r07, r08 |
+| Static IR drop | 3% per rail | 0.092% on VDD, 0.079% on VSS, fed at the TopMetal1 pins | 0.092% on VDD, 0.079% on VSS | r07, r08 |
+| Power on the workload | | 55.3 mW | 55.3 mW | r07, r08 |
+| Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
+| Coincidence records a cycle with a backlog | at least 0.99 | 1.00 | same RTL | r07 |
+| Records lost in the workload | 0 | 0 | same RTL | r07 |
+| Trigger latency at coarse delay 0, any trim | at most 6 cycles | 6 (5 unless the trim moves the edge into the next word) | same RTL | r07 |
+| Bench, coverage, mutants, gate simulation | pass | pass, 99.3% lines, 98.5% branches, 29 of 30 and 18 of 20 mutants caught, survivors tested or listed in r07 | pass | r07, r08 |
 
 ## Status
 
-The design is signed off: `make signoff` from a clean checkout of commit 0594707 rebuilt the block to GDS and ended in
-SIGNOFF PASS (29 checks passed, frozen, rebuilt, levels, faults and record not applicable), and the project's own
-checks passed (four-state reset check, scan shift through all eight chains, hold-buffer share, floorplan and scan
-targets). `runs/signoff.csv` holds the recorded figures of that run. `signoff/pending` is empty.
+Both steppings passed every sign-off check but the record check, which needs a run with `--record`: the first
+stepping in run 07 and the production stepping in run 08, from the working trees of commits 5729f93 and 82a1897.
+The project's own checks passed on both. The release run of `make signoff` from a clean checkout follows.
 
-RTL freeze is declared at commit 14b0dcb. The outline derived from that netlist is locked: a side of 2,150 um and a
-die area of 4,622,500 um2, held by a goal in `signoff/sardoal_cdp.toml`. Later RTL changes need a reason from a
-report, a review finding or a failing test. The design is one flat level, so flat timing across a hierarchy does not
-apply.
+RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
+2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
+level, so flat timing across a hierarchy does not apply.
 
-Still open: one mutant of the frame queue (`cdp_pair_queue.sv:238`) survives with no test through the ports, and DRC
-runs without the kit's extra rules (run 06). The production-stepping revision of the late change, made by ECO on this routed base, is not made yet.
+Open items:
+
+- Global route ends one track over on one edge, under the pin edge of record buffer 1 where the SRAM's Metal2 pins
+  leave four tracks, with free tracks beside it (run 07). Detailed routing is clean there.
+- Setup and hold slack of the first stepping came out 70 ps and 24 ps below run 06's at the smaller outline; both meet
+  the specification (run 07 gives the paths).
+- The mutant `cdp_regs.sv:277` survives. It differs at the ports of `cdp_regs`, and no trace through the block's ports
+  within the specified operation was found; a bounded check under the specified clocks was stopped undecided (run 07).
+  `cdp_single_buf.sv:269` is proved equivalent by an open proof engine, since the equivalence tool gave no answer.
+- In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
+- The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, the merger's and the pair path's unit benches, sign-off's design, bench, mutant and coverage checks, the flow through global placement with its gates, the equivalence proof of the placed netlist, sign-off's early checks, the floorplan check, and the bad-input cases of the project's own checks |
+| `make ci` | The test command: lint, the merger's and the pair path's unit benches with their mutants, the mutant proofs, sign-off's design, bench, mutant and coverage checks, the flow through global placement with its gates, the equivalence proof of the placed netlist, sign-off's early checks, the floorplan check, and the bad-input cases of the project's own checks |
 | `make place` | Synthesis, floorplan, grid, scan and global placement into `build/flow/` |
-| `make handoff` | Clock tree, routing, fill, GDS and the final DEF, netlist, SPEF and SDC into `build/flow/results/` |
-| `make signoff` | The full sign-off run on the hand-off files, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make results` | Clock tree, routing, fill, GDS and the final DEF, netlist, SPEF and SDC of the first stepping into `build/flow/results/` |
+| `make handoff` | The first stepping's hand-off views into `build/flow/handoff/base/` (see the integration notes) |
+| `make eco` | The production stepping by ECO on the routed first stepping, into `build/flow/eco/results/` |
+| `make eco-handoff` | The production stepping's hand-off views into `build/flow/handoff/eco/` |
+| `make signoff` | Both steppings to GDS and their views, the sign-off run of each configuration, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco-checks` | The ECO's equivalence proof, scan shift, instance count and moves, and hold-buffer share, each with its bad input |
+| `make drc-extra` | The kit's full DRC deck, extra rules and density included, on both GDS files (over an hour each), and its bad case |
 | `make scan-shift` | Scan shift simulation through all eight chains of the routed netlist, and the same run failing with one chain cut |
 | `make hold-share` | Hold buffers' share of cell area on the routed layout, and the same check failing under a lower limit |
+| `make mutant-proofs` | The equivalence proofs of surviving mutants, with their bad input |
 | `make bench` | The top-level testbench in Verilator (`make bench-four-state` runs it in the four-state simulator) |
 | `make lint` | Lint of the RTL at 12, 14 and 16 lanes |
 | `make xcheck` | Four-state reset check: no control output unknown after reset, and the same check failing on a bad input |
@@ -67,8 +87,8 @@ cache folder.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
-counts as signed off. It also needs OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout and the IHP SG13G2 kit, and the
-team's synthesis, layout, simulation and equivalence tools, which are described with their versions in
+counts as signed off. It also needs OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout, SymbiYosys and the IHP SG13G2
+kit, and the team's synthesis, layout, simulation and equivalence tools, which are described with their versions in
 [tools/README.rst](tools/README.rst).
 
 ## Contents
@@ -77,12 +97,13 @@ team's synthesis, layout, simulation and equivalence tools, which are described 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top-level testbench, reference model, clock-gate cell model |
-| `tests/` | Merger and pair path unit benches, four-state check, scan shift bench, bad inputs of the project's own checks |
+| `tests/` | Merger and pair path unit benches, mutant proofs, four-state check, scan shift bench, bad inputs of the project's own checks |
 | `views/sige_sampler/` | Sampler black-box view: LEF, Liberty, behavioural model, and their generator |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
-| `flow/` | Flow settings and hooks: outline, pins, macros, grid, scan, clock tree, routing |
+| `eco/` | The production stepping: its constraints and the ECO script |
+| `flow/` | Flow settings and hooks: outline, pins, macros, grid, scan, clock tree, routing, hand-off views |
 | `tools/` | Everything that names the team's tools |
-| `scripts/` | Lint and the floorplan check |
-| `signoff/` | Locked limits, sign-off configuration, pending items |
+| `scripts/` | Lint, the floorplan check, the ECO's own checks, the hand-off view scripts and the full DRC run |
+| `signoff/` | Locked limits, the sign-off configurations of both steppings, pending items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and run records |
