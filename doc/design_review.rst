@@ -172,3 +172,30 @@ bench runs, so each new run shares a simulation with an older one, for example `
        with a partner lane, no event, record, counter or coincidence.
      - yes
 
+Hand-off
+--------
+
+The read-back of the hand-off views found one more fault of the plan, at the boundary with the sampler. It has no
+fix in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Exists
+   * - R16
+     - high
+     - The sampler's ``clk`` output drives the block's ``clk`` pin directly, as the two views abut. At the slow corner
+       the sampler view launches a word 0.60 ns after its clock edge, and the block's pin registers capture 1.56 to
+       1.86 ns after the edge at its pin, so the next word reaches them before they capture the current one.
+     - None in release 1.0. The block's port budget counts from its registers' mean clock arrival, as the
+       specification's limits set it, and the block meets that budget. The integration notes state how long the
+       sampler must hold each word after its clock edge (1.193, 0.764 and 0.518 ns at slow, typical and fast), which
+       the interface has to provide.
+     - Read-back of the hand-off views in run 08, which measures both figures at each corner.
+     - yes

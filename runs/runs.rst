@@ -85,3 +85,12 @@ Runs
      - ECO route of 20 nets
      - 0
      - 1,853,026 (1,032,811 cells, 820,215 macros)
+   * - `r09 <r09_release_record.rst>`_
+     - 8baa679
+     - both steppings from a clean checkout, SIGNOFF PASS for both, record written
+     - +0.669 (both)
+     - 0
+     - +0.045 (40 ps), +0.065 (60 ps)
+     - as runs 07 and 08
+     - 0
+     - as runs 07 and 08

@@ -41,9 +41,10 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 
 ## Status
 
-Both steppings passed every sign-off check but the record check, which needs a run with `--record`: the first
-stepping in run 07 and the production stepping in run 08, from the working trees of commits 5729f93 and 82a1897.
-The project's own checks passed on both. The release run of `make signoff` from a clean checkout follows.
+Both steppings are signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8baa679 rebuilt
+both to GDS with their views and ended in SIGNOFF PASS for both configurations, `sardoal_cdp` (29 checks passed) and
+`sardoal_cdp_eco` (30 passed), and every own check passed (run 09). `runs/signoff.csv` holds that run's figures, and
+`signoff/pending` is empty.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
 2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
@@ -51,6 +52,12 @@ level, so flat timing across a hierarchy does not apply.
 
 Open items:
 
+- The interface with the sampler misses hold as the two views stand: with the sampler's `clk` output wired straight
+  to the block, the sampler view's earliest launch (0.60 ns after its clock edge at the slow corner) comes before the
+  block's pin registers capture, 1.56 to 1.86 ns after the edge at the block's pin. The block meets its own budget,
+  which counts from its registers' mean clock arrival. The integration notes state the hold that the sampler must
+  give (design review R16, run 08). The sampler view gives its early and late launch as two timing groups on one
+  output, which OpenSTA reads as the late one alone.
 - Global route ends one track over on one edge, under the pin edge of record buffer 1 where the SRAM's Metal2 pins
   leave four tracks, with free tracks beside it (run 07). Detailed routing is clean there.
 - Setup and hold slack of the first stepping came out 70 ps and 24 ps below run 06's at the smaller outline; both meet
