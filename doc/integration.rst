@@ -226,6 +226,13 @@ The chip's static drop budget is 3% of the supply. The block's own grid, fed at 
 therefore take up to 2.90% on ``VDD`` and 2.92% on ``VSS``. The block drew 55.3 mW on the workload in the same run,
 and the production stepping's figures are in run 08.
 
+Fill
+----
+
+The block carries no fill shapes. The kit's density rules for Activ, GatPoly, Metal1 to Metal5, TopMetal1 and
+TopMetal2 are therefore met only once the chip's fill step has filled the block's area too, and the kit's full deck
+run on the block alone reports them (run 10). Fill must keep off the block's pins and the notch edges.
+
 Clocks and resets
 -----------------
 

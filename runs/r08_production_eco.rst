@@ -3,8 +3,8 @@ Run 08: the production stepping by ECO
 
 The chip clock owner's revised budget raises the hold uncertainty from 40 to 60 ps at both corners and lowers the
 data-net transition limit from 1.0 to 0.75 ns, for the production stepping only. This run makes that stepping by ECO
-on the routed first stepping of run 07, from the working tree of commit 82a1897, and signs it off with
-its own configuration, ``signoff/sardoal_cdp_eco.toml``.
+on the routed first stepping of run 07, from the working tree of commit 82a1897, and signs it off with its own
+configuration, ``signoff/sardoal_cdp_eco.toml``.
 
 The change
 ----------
@@ -57,22 +57,21 @@ sign-off's parasitics.
    * - Data nets over 0.75 ns
      - 5
      - 5
-     - 0.711 ns_COUNT
+     - 0
    * - Setup slack, slow corner, every mode
      - +0.669 ns
      - +0.669 ns
      - +0.669 ns
 
 The base already meets the new hold budget: its worst hold slack at 60 ps is +0.023 ns at the fast corner, and no
-endpoint lies under +20 ps. Only transition misses, on five nets of the scan-enable tree and the register file's
-read path, up to 0.772 ns.
+endpoint lies under +20 ps. Only transition misses, on five nets, the worst a scan-enable branch into record buffer
+2's read register at 0.772 ns.
 
 The repair found eleven pins within its 5% margin of the limit, resized five cells and added six buffers. The hold
 repair found no endpoint below zero and added three buffers for its 10 ps margin: two on the path from ``scan_in[6]``
 into the head of chain 6, the base's worst hold path, and one on a frame-queue register. The worst hold path of the
 stepping is now a write into record buffer 2's SRAM, at +0.065 ns with 60 ps of uncertainty, more than the base had
-with 40 ps. The repair's own
-lines are in ``tools/logs.rst`` (run 08). Twenty nets were routed again.
+with 40 ps. The repair's own lines are in ``tools/logs.rst`` (run 08). Twenty nets were routed again.
 
 Instances and equivalence
 -------------------------

@@ -94,3 +94,12 @@ Runs
      - as runs 07 and 08
      - 0
      - as runs 07 and 08
+   * - `r10 <r10_release.rst>`_
+     - faf088c
+     - release 1.0 from a clean checkout, SIGNOFF PASS for both under the release bars
+     - +0.669 (both)
+     - 0
+     - +0.045 (40 ps), +0.065 (60 ps)
+     - as runs 07 and 08
+     - 0 in sign-off; full deck in r10
+     - as runs 07 and 08

@@ -31,6 +31,7 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Global route | no overflow before detailed routing | 1 edge 1 track over, with free tracks (open) | the ECO's incremental route | r07 |
 | Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r07, r08 |
 | DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r07, r08 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 38 of 39 rule tables done: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs; the extra-rule table not finished | same | r10 |
 | Static IR drop | 3% per rail | 0.092% on VDD, 0.079% on VSS, fed at the TopMetal1 pins | 0.092% on VDD, 0.079% on VSS | r07, r08 |
 | Power on the workload | | 55.3 mW | 55.3 mW | r07, r08 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
@@ -41,10 +42,11 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 
 ## Status
 
-Both steppings are signed off. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8baa679 rebuilt
-both to GDS with their views and ended in SIGNOFF PASS for both configurations, `sardoal_cdp` (29 checks passed) and
-`sardoal_cdp_eco` (30 passed), and every own check passed (run 09). `runs/signoff.csv` holds that run's figures, and
-`signoff/pending` is empty.
+This is release 1.0, tagged `v1.0`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit faf088c
+rebuilt both steppings to GDS with their views and ended in SIGNOFF PASS for both configurations under the release
+bars, `sardoal_cdp` (30 checks passed, the record among them) and `sardoal_cdp_eco` (31 passed), and every own check
+passed (run 10). The tagged commit adds only the records of that run. `runs/signoff.csv` holds the figures of run 09,
+which run 10 matched, and `signoff/pending` is empty.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
 2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
@@ -66,6 +68,9 @@ Open items:
   within the specified operation was found; a bounded check under the specified clocks was stopped undecided (run 07).
   `cdp_single_buf.sv:269` is proved equivalent by an open proof engine, since the equivalence tool gave no answer.
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
+- The kit's full deck reports the block's densities, since the block carries no fill, and off-grid Metal1 pin shapes
+  inside the kit's SRAMs. Its extra-rule table had not finished after 3 hours when release 1.0 was recorded, so the
+  extra rules are unchecked (run 10).
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
