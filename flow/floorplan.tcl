@@ -25,6 +25,8 @@ odb::dbBlockage_create $::cdp_block 0 0 [cdp_um $clear] [cdp_um $clear]
 # Keep cells off the notch's inner corner
 # The notch's obstruction takes half the tracks of the gcells at its inner corner, where the clock
 # port enters and nets between the two arms turn. Logic placed there ran one track over in them.
+# At 30 um, registers of the merger still stood on both sides of the corner within 40 um of it, and
+# their nets and a leaf clock net crossed the corner's gcell three tracks over; 45 um clears it.
 set corner [expr {$::cdp_half + $::cdp_corner_keepout}]
 odb::dbBlockage_create $::cdp_block [cdp_um [expr {$::cdp_half - $::cdp_corner_keepout}]] \
   [cdp_um [expr {$::cdp_half - $::cdp_corner_keepout}]] [cdp_um $corner] [cdp_um $corner]

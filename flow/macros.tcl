@@ -45,12 +45,13 @@ proc cdp_record_buffers {master_name} {
 }
 
 # Place a macro by its lower-left corner, with its pin edge up (MX) or down (R0)
-# Stacks that grow upward round up, so no gap shrinks, and corners round inward.
+# Stacks that grow upward round up, so no gap shrinks, and corners round inward, to a row whose
+# pin edge stands on the router's grid.
 proc cdp_put {inst x y pins {round down}} {
   set master [$inst getMaster]
   set height [expr {double([$master getHeight]) / $::cdp_dbu}]
   set x [cdp_snap_down $x 0.48]
-  set y [cdp_snap_$round $y 0.42]
+  set y [cdp_pin_edge_y $master $y $pins $round]
   if {$pins eq "up"} {
     $inst setOrient MX
   } else {
@@ -75,8 +76,14 @@ set arm [expr {[llength $buffers] / 2}]
 if {[llength $buffers] < 2 || [llength $buffers] % 2} {
   error "macros: [llength $buffers] record buffers do not split between the arms"
 }
+# Each stack's side toward the open rows stands on the router's grid: the west side of the
+# south-east stack, which faces the bend, and the east side of the north-west stack, which faces
+# the channel to the histogram stack.
+set dual_master [[ord::get_db] findMaster $dual]
 set pins {up down up down up down up down}
-foreach first [list 0 $arm] x [list [expr {$right - $dual_width}] [expr {$left + $::cdp_west_channel}]] \
+foreach first [list 0 $arm] \
+  x [list [cdp_side_edge_x $dual_master [expr {$right - $dual_width}] west down] \
+    [cdp_side_edge_x $dual_master [expr {$left + $::cdp_west_channel}] east up]] \
   y [list $low [expr {$half + $lane_band}]] {
   for {set index 0} {$index < $arm} {incr index} {
     set inst [lindex $buffers [expr {$first + $index}]]
@@ -89,11 +96,11 @@ foreach first [list 0 $arm] x [list [expr {$right - $dual_width}] [expr {$left +
 }
 
 # Histogram banks, north-east corner of the north-west arm, facing each other
-set x [expr {$half - $narrow_width}]
+# Their east side, toward the corridor, stands on the router's grid.
+set x [cdp_side_edge_x [[ord::get_db] findMaster $narrow] [expr {$half - $narrow_width}] east down]
 set bank_1 [cdp_macro u_hist.u_bank_1.u_macro $narrow]
 set bank_0 [cdp_macro u_hist.u_bank_0.u_macro $narrow]
-set y [cdp_snap_down [expr {$high - $single_height}] 0.42]
-cdp_put $bank_0 $x $y down
+set y [expr {[cdp_put $bank_0 $x [expr {$high - $single_height}] down] - $single_height}]
 cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
 
 # Coincidence banks, north-east corner of the bend, both facing south

@@ -1,5 +1,9 @@
 # After global route
 
+# The macros' pin edges stand on the router's grid
+source $::env(CDP_FLOW)/outline.tcl
+cdp_check_pin_edges
+
 # Repair the limits again
 # Timing repair adds cells after the flow's own repair_design, and a few of their nets run round
 # the coincidence stack into its channel from weak drivers, past the slew limit. The margins keep
