@@ -2,12 +2,17 @@
 """Floorplan check of the placed block against its plan."""
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 HALO = 40.0
 CHANNEL = 60.0
+# The global router's gcell: 15 Metal2 tracks of 0.48 um from the die's origin. A macro's pin edge
+# stands just inside a gcell line, so the gcell that holds its pins is mostly open rows.
+GCELL = 7.2
+GCELL_SHARE = 1.26
 BAND = 2.0
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
@@ -260,6 +265,18 @@ def main():
         open_side = (pins_up and abs(limit - edge) > 300) or (not pins_up and abs(edge - limit) > 300)
         report.check(gap >= CHANNEL - 1e-3 or open_side, f"{name} pin edge faces a channel of {CHANNEL:.0f} um",
                      f"{gap:.1f} um")
+        # Pin edge on the router's grid
+        signal = [r for pin, r in sizes_pins.get(master, {}).items() if not pin.endswith("!")]
+        if signal:
+            centre = max(r[3] - r[1] for r in signal) / 2
+            if pins_up:
+                share = edge - math.floor((edge - centre) / GCELL + 1e-9) * GCELL
+            else:
+                share = (math.floor((edge + centre) / GCELL + 1e-9) + 1) * GCELL - edge
+            report.check(share <= GCELL_SHARE + 1e-6, f"{name} pin edge on the router's grid",
+                         f"the macro covers {share:.2f} um of its pins' gcell, at most {GCELL_SHARE}")
+        else:
+            report.check(False, f"{name} pin edge on the router's grid", f"no signal pins of {master} read")
         # Cells on the macro's signal nets lie on its pin side
         ahead = behind = 0
         for (component, pin), net in design.pin_net.items():
