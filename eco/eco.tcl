@@ -54,7 +54,10 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -hold -hold_margin 0.01 -setup_margin 0.0 -verbose
 
 # Sort the instances
+# The repair may also move a cell that it resizes. Each resized cell starts its legalization from
+# its place in the base, so with 7 um at most on each axis it never moves 10 um or more.
 set touched {}
+set returned 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_master $name] && [dict get $base_master $name] eq [[$inst getMaster] getName]} {
@@ -63,9 +66,13 @@ foreach inst [$block getInsts] {
     }
   } else {
     lappend touched $inst
+    if {[dict exists $base_place $name] && [$inst getLocation] ne [dict get $base_place $name]} {
+      $inst setLocation {*}[dict get $base_place $name]
+      incr returned
+    }
   }
 }
-puts "eco: [llength $touched] instances added or resized"
+puts "eco: [llength $touched] instances added or resized, $returned resized ones returned to their base place"
 
 # Legalize the new and resized cells around the unchanged ones
 detailed_placement -max_displacement {7 7}
