@@ -55,27 +55,45 @@ repair_timing -hold -hold_margin 0.01 -setup_margin 0.0 -verbose
 
 # Sort the instances
 # The repair may also move a cell that it resizes. Each resized cell starts its legalization from
-# its place in the base, so with 7 um at most on each axis it never moves 10 um or more.
+# its place in the base, and the unchanged cells stay where they are.
 set touched {}
-set returned 0
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $base_master $name] && [dict get $base_master $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![dict exists $base_master $name]} {
     lappend touched $inst
-    if {[dict exists $base_place $name] && [$inst getLocation] ne [dict get $base_place $name]} {
-      $inst setLocation {*}[dict get $base_place $name]
-      incr returned
-    }
+  } elseif {[dict get $base_master $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+    lappend resized $inst
+    $inst setLocation {*}[dict get $base_place $name]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [llength $touched] instances added or resized, $returned resized ones returned to their base place"
+puts "eco: [llength $touched] instances added or resized, [llength $resized] of them resized"
 
 # Legalize the new and resized cells around the unchanged ones
 detailed_placement -max_displacement {7 7}
+
+# Take back resizes that found no room
+# The legalizer exceeds its limit where a larger cell has no room near its place. Such a cell goes
+# back to its base size and place, which were legal, so that no instance moves 10 um or more.
+set limit [expr {7 * [$block getDbUnitsPerMicron]}]
+set reverted {}
+foreach inst $resized {
+  lassign [dict get $base_place [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  if {abs($new_x - $x) > $limit || abs($new_y - $y) > $limit} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $base_master [$inst getName]]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend reverted [$inst getName]
+  }
+}
+puts "eco: [llength $reverted] resizes taken back: [join $reverted {, }]"
+if {[llength $reverted]} {
+  detailed_placement -max_displacement {7 7}
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
