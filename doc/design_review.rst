@@ -191,11 +191,12 @@ fix in the block.
    * - R16
      - high
      - The sampler's ``clk`` output drives the block's ``clk`` pin directly, as the two views abut. At the slow corner
-       the sampler view launches a word 0.60 ns after its clock edge, and the block's pin registers capture 1.56 to
-       1.86 ns after the edge at its pin, so the next word reaches them before they capture the current one.
-     - None in release 1.0. The block's port budget counts from its registers' mean clock arrival, as the
+       the sampler view launches a word 0.60 ns after its clock edge, and the block's pin registers capture 1.38 to
+       1.58 ns after the edge at its pin (run 11; 1.56 to 1.86 ns in run 08), so the next word reaches them before
+       they capture the current one.
+     - None in releases 1.0 and 1.1. The block's port budget counts from its registers' mean clock arrival, as the
        specification's limits set it, and the block meets that budget. The integration notes state how long the
-       sampler must hold each word after its clock edge (1.193, 0.764 and 0.518 ns at slow, typical and fast), which
+       sampler must hold each word after its clock edge (1.010, 0.643 and 0.448 ns at slow, typical and fast), which
        the interface has to provide.
-     - Read-back of the hand-off views in run 08, which measures both figures at each corner.
+     - Read-back of the hand-off views in runs 08 and 11, which measures both figures at each corner.
      - yes

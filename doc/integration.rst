@@ -217,14 +217,16 @@ through TopVia2 onto the straps.
    * - Pin
      - Straps
    * - ``VSS``
-     - TopMetal1, upright, 2.2 um wide, every 75.6 um from x = 22.58 um, over the L only
+     - TopMetal1, upright, 2.2 um wide, every 151.2 um from x = 22.58 um, over the L only, and two short straps at
+       x = 1,122.12 and 2,093.40 um between y = 1,673.91 and 2,098.53 um
    * - ``VDD``
-     - TopMetal1, upright, 2.2 um wide, every 75.6 um from x = 60.38 um, over the L only
+     - TopMetal1, upright, 2.2 um wide, every 151.2 um from x = 98.18 um, over the L only, and a short strap at
+       x = 2,088.84 um between y = 1,674.32 and 2,098.12 um
 
-The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.092% on
-``VDD`` and 0.079% on ``VSS`` (sign-off of run 07, first stepping). The chip's grid down to the block's pins can
-therefore take up to 2.90% on ``VDD`` and 2.92% on ``VSS``. The block drew 55.3 mW on the workload in the same run,
-and the production stepping's figures are in run 08.
+The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.127% on
+``VDD`` and 0.153% on ``VSS`` (sign-off of run 11, first stepping). The chip's grid down to the block's pins can
+therefore take up to 2.87% on ``VDD`` and 2.84% on ``VSS``. The block drew 56.8 mW on the workload in the same run,
+and run 11 gives the production stepping's figures too.
 
 Fill
 ----
@@ -242,8 +244,8 @@ asynchronously and released through synchronizers inside the block. In test mode
 
 The insertion delay runs from the clock pin to the clock pins of the edge-triggered registers and of the SRAMs, with an
 ideal edge at the pin and without derates. It is the least early and the greatest late arrival over the sinks. The
-flow keeps the SRAM clock pins ahead of the registers' mean, and the earliest, on one coincidence SRAM, is 39 ps behind
-the ``clk`` pin at the slow corner.
+flow keeps the SRAM clock pins ahead of the registers' mean, and the earliest is 0.625 ns behind the ``clk`` pin at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +258,24 @@ the ``clk`` pin at the slow corner.
      - ``fast_1p32V_m40C`` min / max (ns)
    * - ``clk``
      - 9,159 registers
-     - 1.555 / 1.856
-     - 1.002 / 1.183
-     - 0.684 / 0.801
+     - 1.384 / 1.579
+     - 0.882 / 1.009
+     - 0.593 / 0.688
    * - ``clk``
      - 16 SRAM clock pins
-     - 0.039 / 1.125
-     - 0.035 / 0.720
-     - 0.032 / 0.494
+     - 0.625 / 1.310
+     - 0.422 / 0.838
+     - 0.299 / 0.584
    * - ``pclk``
      - 90 registers
-     - 0.362 / 0.384
-     - 0.232 / 0.248
-     - 0.162 / 0.176
+     - 0.363 / 0.370
+     - 0.236 / 0.242
+     - 0.166 / 0.175
 
-These figures come from the views of both steppings of runs 07 and 08, and run 08 records them. The production
-stepping's views gave the same table but for 0.721 ns in place of 0.720 ns at the typical corner's SRAM maximum. The timing views' clock tree arcs agree with the register figures to 1 ps (1.857 ns late
-at the slow corner with an ideal edge).
+These figures come from the views of both steppings of run 11. The production stepping's views give the same table
+but for 1.309 and 0.837 ns in place of 1.310 and 0.838 ns at the SRAM maxima of the slow and typical corners. The
+timing views' clock tree arcs agree with the register figures to 1 ps (1.579 ns late at the slow corner with an ideal
+edge).
 
 Port timing at the clock pins
 -----------------------------
@@ -281,8 +284,8 @@ The constraints budget every port against the mean clock arrival at the block's 
 register. For the chip, the same budgets count from the rising edge at the block's ``clk`` or ``pclk`` pin. An input
 must arrive no later than the max figure and must not change before the min figure after that edge. For an output, the
 block meets an output delay up to the max figure against the edge at the pin, and the output does not change before
-the min figure, negated, after that edge. The reference register sits 1.711, 1.097 and 0.745 ns behind the ``clk`` pin
-and 0.374, 0.243 and 0.171 ns behind the ``pclk`` pin (slow, typical, fast).
+the min figure, negated, after that edge. The reference register sits 1.470, 0.939 and 0.638 ns behind the ``clk`` pin
+and 0.367, 0.239 and 0.170 ns behind the ``pclk`` pin (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
@@ -299,50 +302,51 @@ and 0.374, 0.243 and 0.171 ns behind the ``pclk`` pin (slow, typical, fast).
      - in
      - ``clk``
      - 0.00 / 3.30
-     - 1.711 / 5.011
-     - 1.097 / 4.397
-     - 0.745 / 4.045
+     - 1.470 / 4.770
+     - 0.939 / 4.239
+     - 0.638 / 3.938
    * - ``single_ready``, ``coinc_ready``, ``scan_in[6:0]``
      - in
      - ``clk``
      - 0.00 / 3.70
-     - 1.711 / 5.411
-     - 1.097 / 4.797
-     - 0.745 / 4.445
+     - 1.470 / 5.170
+     - 0.939 / 4.639
+     - 0.638 / 4.338
    * - ``single_valid``, ``single_data``, ``coinc_valid``, ``coinc_data``, ``trig_vec``, ``scan_out[6:0]``
      - out
      - ``clk``
      - 0.00 / 3.70
-     - -1.711 / 1.989
-     - -1.097 / 2.603
-     - -0.745 / 2.955
+     - -1.470 / 2.230
+     - -0.939 / 2.761
+     - -0.638 / 3.062
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``scan_in[7]``
      - in
      - ``pclk``
      - 0.00 / 8.00
-     - 0.374 / 8.374
-     - 0.243 / 8.243
-     - 0.171 / 8.171
+     - 0.367 / 8.367
+     - 0.239 / 8.239
+     - 0.170 / 8.170
    * - ``prdata``, ``pready``, ``pslverr``, ``scan_out[7]``
      - out
      - ``pclk``
      - 0.00 / 8.00
-     - -0.374 / 7.625
-     - -0.243 / 7.757
-     - -0.171 / 7.829
+     - -0.367 / 7.633
+     - -0.239 / 7.761
+     - -0.170 / 7.830
 
 The table is for the functional mode. In the test modes both clocks run at 40 ns, and the scan ports have 10 ns
 against the register in place of 3.7 and 8 ns.
 
-The timing views show what the block needs at its pins. At ``smp_word`` the worst bit needs the word until 1.193, 0.764
-and 0.518 ns after the ``clk`` edge at the pin (slow, typical, fast), and its setup time is below zero at every corner.
-The sampler view's earliest launch, 0.60, 0.45 and 0.30 ns, is shorter than that by 0.593, 0.314 and 0.218 ns, so
+The timing views show what the block needs at its pins. At ``smp_word`` the worst bit needs the word until 1.010, 0.643
+and 0.448 ns after the ``clk`` edge at the pin (slow, typical, fast), and its setup time is below zero at every corner.
+The sampler view's earliest launch, 0.60, 0.45 and 0.30 ns, is shorter than that by 0.410, 0.193 and 0.148 ns, so
 with the sampler's ``clk`` output wired straight to the block, as the two views abut, the words miss hold at the
 block's pin registers by those amounts. The block's budget counts from its registers' mean clock arrival, as the
 specification's port budgets do, and the sampler view's early launch counts from the clock at its own pins. This is an
 open item of the interface: the sampler must hold each word for the block's figures above after its clock edge, or
-the word path needs that much delay ahead of the block's pins. These figures are from the read-back of run 08, and the
-production stepping's views give the same.
+the word path needs that much delay ahead of the block's pins. These figures are from the read-back of the first stepping's
+views in run 11. The production stepping's hold repair near the pins leaves 13, 11 and 12 ps less to cover (0.997,
+0.632 and 0.436 ns).
 
 Test
 ----

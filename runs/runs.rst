@@ -103,3 +103,12 @@ Runs
      - as runs 07 and 08
      - 0 in sign-off; full deck in r10
      - as runs 07 and 08
+   * - `r11 <r11_zero_overflow.rst>`_
+     - 518e626 layout, c12b76a ECO (RTL 14b0dcb, frozen)
+     - both steppings of the new layout from a clean checkout, SIGNOFF PASS for both, record written
+     - +1.095 (both)
+     - 0
+     - +0.043 (40 ps), +0.061 (60 ps)
+     - none at global route
+     - 0
+     - 1,856,595 (1,036,380 cells, 820,215 macros)

@@ -6,11 +6,11 @@ word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a prog
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
 level, `sardoal_cdp`, of about 46,000 cells, shaped as an L around the sampler.
 
-Release 1.0 holds two steppings of the block. The first stepping is laid out from the frozen RTL. The production
+The block comes in two steppings. The first stepping is laid out from the frozen RTL. The production
 stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
 data-net transition), with the same clock tree, SRAMs, pins and function.
 
-![Routed layout](runs/r07_route.png)
+![Routed layout](runs/r11_route.png)
 
 ## Targets and results
 
@@ -18,59 +18,59 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 
 | Target | Specification | First stepping | Production stepping | Run |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 7.35 ns | WNS +0.669 ns, TNS 0, in every mode | WNS +0.669 ns, TNS 0, in every mode | r07, r08 |
-| Hold, slow and fast corners | 40 ps uncertainty (first), 60 ps (production) | +0.045 ns at the fast corner, 40 ps | +0.065 ns at the fast corner, 60 ps (the first stepping gave +0.023 ns at 60 ps) | r07, r08 |
-| APB clock | 20 ns | met in every mode | met in every mode | r07, r08 |
-| Data-net transition | at most 1.0 ns (first), 0.75 ns (production) | worst 0.772 ns (5 nets over 0.75 ns) | worst 0.711 ns, no net over 0.75 ns | r07, r08 |
-| ECO size | at most 1,500 instances changed, moves up to 10 um | | 9 added, 2 resized, 1 moved (11 instances), largest move 0.48 um | r08 |
-| Hold buffers | under 8% of cell area | 1.19% (990 cells) | 1.19% (993 cells) | r07, r08 |
-| ECO equivalence | the ECO netlist equal to the first stepping's | | proved, registers paired, scan included | r08 |
+| Core clock, setup at the slow corner | 7.35 ns | WNS +1.095 ns, TNS 0, in every mode | WNS +1.095 ns, TNS 0, in every mode | r11 |
+| Hold, slow and fast corners | 40 ps uncertainty (first), 60 ps (production) | +0.043 ns at the fast corner, 40 ps | +0.061 ns at the fast corner, 60 ps (the first stepping gave +0.023 ns at 60 ps) | r11 |
+| APB clock | 20 ns | met in every mode | met in every mode | r11 |
+| Data-net transition | at most 1.0 ns (first), 0.75 ns (production) | worst 0.831 ns (2 nets over 0.75 ns) | worst 0.725 ns, no net over 0.75 ns | r11 |
+| ECO size | at most 1,500 instances changed, moves up to 10 um | | 55 added, 24 resized, none moved (79 instances) | r11 |
+| Hold buffers | under 8% of cell area | 0.99% (902 cells) | 1.02% (953 cells) | r11 |
+| ECO equivalence | the ECO netlist equal to the first stepping's | | proved, registers paired, scan included | r11 |
 | Lane count | 12 to 16, nearest 31,000 logic cells | 12 lanes, 31,428 logic cells at the trial synthesis | same | r01 |
-| Cells | at most 62,000 | 45,771 synthesized (43,446 without buffers and ties) | same netlist plus 9 cells | r07 |
-| Outline | side from 53% starting utilization over the L | S = 2,112 um, die area 4,460,544 um2, 53.0% starting utilization over the L core (`flow/size_outline.py`) | same | r07 |
-| Global route | no overflow before detailed routing | 1 edge 1 track over, with free tracks (open) | the ECO's incremental route | r07 |
-| Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r07, r08 |
-| DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r07, r08 |
-| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 38 of 39 rule tables done: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs; the extra-rule table not finished | same | r10 |
-| Static IR drop | 3% per rail | 0.092% on VDD, 0.079% on VSS, fed at the TopMetal1 pins | 0.092% on VDD, 0.079% on VSS | r07, r08 |
-| Power on the workload | | 55.3 mW | 55.3 mW | r07, r08 |
+| Cells | at most 62,000 | 45,771 synthesized (43,446 without buffers and ties) | same netlist plus 55 cells | r07, r11 |
+| Outline | side from 53% starting utilization over the L | S = 2,112 um, die area 4,460,544 um2, 53.0% starting utilization over the L core (`flow/size_outline.py`) | same | r07, r11 |
+| Global route | no overflow before detailed routing | no overflow, in the router's first route and after every repair | the ECO's incremental route | r11 |
+| Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r11 |
+| DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r11 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 38 of 39 rule tables done: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs; the extra-rule table not finished, on release 1.0's layout | same | r10 |
+| Static IR drop | 3% per rail | 0.127% on VDD, 0.153% on VSS, fed at the TopMetal1 pins | 0.127% on VDD, 0.153% on VSS | r11 |
+| Power on the workload | | 56.8 mW | 56.8 mW | r11 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
 | Coincidence records a cycle with a backlog | at least 0.99 | 1.00 | same RTL | r07 |
 | Records lost in the workload | 0 | 0 | same RTL | r07 |
 | Trigger latency at coarse delay 0, any trim | at most 6 cycles | 6 (5 unless the trim moves the edge into the next word) | same RTL | r07 |
-| Bench, coverage, mutants, gate simulation | pass | pass, 99.3% lines, 98.5% branches, 29 of 30 and 18 of 20 mutants caught, survivors tested or listed in r07 | pass | r07, r08 |
+| Bench, coverage, mutants, gate simulation | pass | pass, 99.3% lines, 98.5% branches, 29 of 30 and 18 of 20 mutants caught, survivors tested or listed in r07 | pass | r07, r11 |
 
 ## Status
 
-This is release 1.0, tagged `v1.0`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit faf088c
-rebuilt both steppings to GDS with their views and ended in SIGNOFF PASS for both configurations under the release
-bars, `sardoal_cdp` (30 checks passed, the record among them) and `sardoal_cdp_eco` (31 passed), and every own check
-passed (run 10). The tagged commit adds only the records of that run. `runs/signoff.csv` holds the figures of run 09,
-which run 10 matched, and `signoff/pending` is empty.
+The layout of run 11 supersedes that of release 1.0: global route now ends with no overflow before detailed
+routing, and the production stepping is made from it by the same ECO. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit c12b76a ended in SIGNOFF PASS for both configurations, `sardoal_cdp` (29 checks passed) and `sardoal_cdp_eco`
+(30 passed), and every own check passed (run 11). `runs/signoff.csv` holds that run's record, and `signoff/pending`
+is empty.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
 2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
-level, so flat timing across a hierarchy does not apply.
+level, so flat timing across a hierarchy does not apply. Release 1.0 (tag `v1.0`) holds the layout of run 07, with
+the same RTL, pins and outline; a release run of run 11's layout under the release bars has not been made yet.
 
 Open items:
 
 - The interface with the sampler misses hold as the two views stand: with the sampler's `clk` output wired straight
   to the block, the sampler view's earliest launch (0.60 ns after its clock edge at the slow corner) comes before the
-  block's pin registers capture, 1.56 to 1.86 ns after the edge at the block's pin. The block meets its own budget,
+  block's pin registers capture, 1.38 to 1.58 ns after the edge at the block's pin. The block meets its own budget,
   which counts from its registers' mean clock arrival. The integration notes state the hold that the sampler must
-  give (design review R16, run 08). The sampler view gives its early and late launch as two timing groups on one
+  give (design review R16, run 11). The sampler view gives its early and late launch as two timing groups on one
   output, which OpenSTA reads as the late one alone.
-- Global route ends one track over on one edge, under the pin edge of record buffer 1 where the SRAM's Metal2 pins
-  leave four tracks, with free tracks beside it (run 07). Detailed routing is clean there.
-- Setup and hold slack of the first stepping came out 70 ps and 24 ps below run 06's at the smaller outline; both meet
-  the specification (run 07 gives the paths).
+- Hold slack and the worst data-net transition of the first stepping came out 26 ps and 32 ps worse than run 06's,
+  with reasons in run 11: the worst hold path is a read pointer into its SRAM's address pin, and the worst transition
+  is one long net in the merger's rows that the production stepping repairs. Both meet the specification.
 - The mutant `cdp_regs.sv:277` survives. It differs at the ports of `cdp_regs`, and no trace through the block's ports
   within the specified operation was found; a bounded check under the specified clocks was stopped undecided (run 07).
   `cdp_single_buf.sv:269` is proved equivalent by an open proof engine, since the equivalence tool gave no answer.
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
 - The kit's full deck reports the block's densities, since the block carries no fill, and off-grid Metal1 pin shapes
-  inside the kit's SRAMs. Its extra-rule table had not finished after 3 hours when release 1.0 was recorded, so the
-  extra rules are unchecked (run 10).
+  inside the kit's SRAMs. Its extra-rule table had not finished after 3 hours on release 1.0's layout, so the extra
+  rules are unchecked (run 10), and run 11's layout has not been through the full deck.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
