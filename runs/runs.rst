@@ -112,3 +112,12 @@ Runs
      - none at global route
      - 0
      - 1,856,595 (1,036,380 cells, 820,215 macros)
+   * - `r12 <r12_release.rst>`_
+     - ee974c3
+     - release 1.1 from a clean checkout, SIGNOFF PASS for both under the release bars
+     - +1.095 (both)
+     - 0
+     - +0.043 (40 ps), +0.061 (60 ps)
+     - as run 11
+     - 0
+     - as run 11

@@ -42,16 +42,17 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 
 ## Status
 
-The layout of run 11 supersedes that of release 1.0: global route now ends with no overflow before detailed
-routing, and the production stepping is made from it by the same ECO. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit c12b76a ended in SIGNOFF PASS for both configurations, `sardoal_cdp` (29 checks passed) and `sardoal_cdp_eco`
-(30 passed), and every own check passed (run 11). `runs/signoff.csv` holds that run's record, and `signoff/pending`
-is empty.
+This is release 1.1, tagged `v1.1`. It carries the layout of run 11, in which global route ends with no overflow
+before detailed routing, and the production stepping made from it by the ECO. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit ee974c3 rebuilt both steppings to GDS with their views and ended in SIGNOFF PASS for
+both configurations under the release bars, `sardoal_cdp` (30 checks passed, the record among them) and
+`sardoal_cdp_eco` (31 passed), and every own check passed (run 12). `runs/signoff.csv` holds the record of run 11,
+which run 12 matched, and `signoff/pending` is empty. The tagged commit adds only the records of run 12.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
 2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
 level, so flat timing across a hierarchy does not apply. Release 1.0 (tag `v1.0`) holds the layout of run 07, with
-the same RTL, pins and outline; a release run of run 11's layout under the release bars has not been made yet.
+the same RTL, pins and outline.
 
 Open items:
 
