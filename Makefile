@@ -299,7 +299,8 @@ eco-checks:
 
 # The kit's full DRC deck on each stepping's GDS, extra rules and density included
 # A release leaves the extra rules out above 10,000 cells, so these runs stand outside the sign-off.
-# Each takes over an hour. The bad case, a narrow Metal1 wire, must show its marker.
+# Each takes over an hour. The bad case, a narrow Metal1 wire, must show its marker, and the extra-rule
+# table, split into partial decks, must find exactly the markers of the kit's own deck on a second bad cell.
 .PHONY: drc-extra drc-extra-base drc-extra-eco drc-extra-case
 
 drc-extra: drc-extra-case drc-extra-base drc-extra-eco
@@ -311,6 +312,15 @@ drc-extra-case:
 	  --out $(B)/drc_extra/case --table metal1 --parts 1 > $(B)/drc_extra/case.log
 	grep -q '^drc extra: M1.a 1$$' $(B)/drc_extra/case.log
 	@echo "drc extra: the narrow wire fails as it must"
+	python3 tests/cases/drc_extra_rules.py $(B)/drc_extra/extra_rules.gds
+	! python3 scripts/drc_extra.py --gds $(B)/drc_extra/extra_rules.gds --top extra_rules --table sg13g2_maximal \
+	  --maximal-parts 0 --out $(B)/drc_extra/case_whole --markers $(B)/drc_extra/case_whole.txt > $(B)/drc_extra/case_whole.log
+	! python3 scripts/drc_extra.py --gds $(B)/drc_extra/extra_rules.gds --top extra_rules --table sg13g2_maximal \
+	  --maximal-parts 4 --out $(B)/drc_extra/case_split --markers $(B)/drc_extra/case_split.txt > $(B)/drc_extra/case_split.log
+	grep -q '^drc extra: LU.a 1$$' $(B)/drc_extra/case_split.log
+	grep -q '^drc extra: M1.d 1$$' $(B)/drc_extra/case_split.log
+	cmp $(B)/drc_extra/case_whole.txt $(B)/drc_extra/case_split.txt
+	@echo "drc extra: the split extra-rule table finds the markers of the kit's own deck"
 
 drc-extra-base: results
 	@mkdir -p $(B)/drc_extra
