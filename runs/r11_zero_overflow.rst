@@ -56,8 +56,8 @@ detailed routing starts from). Steps a to f are those of run 07.
      - +1.014 ns
 
 The strap columns explain the merger's edges. Each TopMetal1 strap collects the Metal1 rails through a via stack at
-every rail it crosses, and each stack takes two to three Metal3 and Metal5 tracks, so a strap column carries four to
-five fewer horizontal tracks per gcell (21 to 22 where its neighbours have 25 to 26). The merger's rows run near the
+every rail it crosses, and each stack blocks Metal3 and Metal5 tracks around the rail, so a strap column carries fewer
+horizontal tracks per gcell: 21 or 22 in the congestion reports, against 24 in a column clear of straps. The merger's rows run near the
 router's capacity across the bend, and every horizontal overflow of runs 07 and 11 lay in a strap column: at x = 1,526
 um beside the ``VSS`` strap in run 07, at x = 1,490 um beside the ``VDD`` strap here. A run with the 45 um keep-out
 and the old strap pitch brought the strap-column edges back (3 edges after the repairs), so step h is needed as well
@@ -80,8 +80,8 @@ tests the pin edges in the placed DEF as well. Both checks were seen to fail onc
    of its pins' gcell, at most 1.26
 
 The second is the case ``floorplan_pin_edge`` of ``make test-checks``. The pair stack in the north-east corner already
-met the rule, so the east and north pins, whose places follow from that stack, did not move. The macros moved by 0.5
-to 10 um, the pins not at all.
+met the rule, so the east and north pins, whose places follow from that stack, did not move. The other macros moved
+by 1.7 to 10.3 um against run 07, and no signal pin moved; the supply pins follow the new strap pitch.
 
 Detailed routing left only the 193 known markers at the notch edges, where each ``smp_word`` pin and the ``clk`` pin
 touch the notch's obstruction. The router's lines of this run are in the team tools' log excerpts

@@ -41,9 +41,33 @@ constraints, insertion delays and read-back passed with their bad inputs failing
    insertion delay: the session without parasitics fails as it must
    read views: the abstract without a pin and the GDS with an empty memory fail as they must
 
+Full DRC deck
+-------------
+
+The kit's extra-rule table (``sg13g2_maximal``), which had not finished on one core for release 1.0, now runs as
+partial decks side by side (``scripts/drc_extra.py`` with ``scripts/drc_split_deck.py``, commit 3f9fe58). Each part is
+a run-time copy of the kit's table with whole rules and the derivations they need, and the bad case of
+``make drc-extra-case`` shows that the split run finds exactly the markers of the kit's own unsplit table. On the first
+stepping's GDS of this release (``build/flow/results/6_final.gds`` of this run), six parts on 8 threads took 75 minutes
+46 seconds, the longest part being one latch-up derivation that runs 76 minutes on its own:
+
+.. code-block:: text
+
+   drc extra: 6 reports read, 4546 s in all
+   drc extra: M2.c1 2
+   drc extra: 2 markers, 2 distinct with the variants of a cell folded into it
+
+   M2.c1 | RM_IHPSG13_2P_ROWDEC6 | polygon: (9.51,5.14;9.51,5.33;9.7,5.33;9.7,5.14)
+   M2.c1 | RM_IHPSG13_2P_ROWDEC6 | polygon: (9.99,5.14;9.99,5.33;10.18,5.33;10.18,5.14)
+
+Both markers lie in ``RM_IHPSG13_2P_ROWDEC6``, a cell of the kit's dual-port SRAM GDS, and none in the block's own
+drawing. Release 1.0's first-stepping GDS gave the same two markers, with six single-threaded parts in 2 hours 2
+minutes and with four parts. The production stepping's GDS, and the deck's other 38 tables on this release's GDS
+files, were not run; on release 1.0 those tables reported only the density and SRAM off-grid pin markers that run 10
+lists.
+
 Not checked
 -----------
 
-DRC in sign-off runs without the kit's extra rules, as a release of over 10,000 cells does. The kit's full deck is run
-outside sign-off with ``make drc-extra`` (see the README for its state). The IR drop is static, fed at every TopMetal1
-pin.
+DRC in sign-off runs without the kit's extra rules, as a release of over 10,000 cells does; the extra rules ran
+outside it on the first stepping only (above). The IR drop is static, fed at every TopMetal1 pin.

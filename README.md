@@ -31,7 +31,7 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Global route | no overflow before detailed routing | no overflow, in the router's first route and after every repair | the ECO's incremental route | r11 |
 | Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r11 |
 | DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r11 |
-| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 38 of 39 rule tables done: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs; the extra-rule table not finished, on release 1.0's layout | same | r10 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | extra-rule table: 2 markers (M2.c1), both inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6; the other 38 tables on release 1.0's layout: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs | not run | r10, r12 |
 | Static IR drop | 3% per rail | 0.127% on VDD, 0.153% on VSS, fed at the TopMetal1 pins | 0.127% on VDD, 0.153% on VSS | r11 |
 | Power on the workload | | 56.8 mW | 56.8 mW | r11 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
@@ -70,8 +70,9 @@ Open items:
   `cdp_single_buf.sv:269` is proved equivalent by an open proof engine, since the equivalence tool gave no answer.
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
 - The kit's full deck reports the block's densities, since the block carries no fill, and off-grid Metal1 pin shapes
-  inside the kit's SRAMs. Its extra-rule table had not finished after 3 hours on release 1.0's layout, so the extra
-  rules are unchecked (run 10), and run 11's layout has not been through the full deck.
+  inside the kit's SRAMs (run 10, release 1.0's layout). Its extra-rule table, now run in partial decks, finds two
+  M2.c1 markers inside a cell of the kit's dual-port SRAM and none in the block's drawing, on the first stepping's GDS
+  of both releases (run 12). The production stepping's GDS and the other 38 tables on release 1.1's GDS were not run.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
