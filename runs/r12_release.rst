@@ -49,7 +49,7 @@ partial decks side by side (``scripts/drc_extra.py`` with ``scripts/drc_split_de
 a run-time copy of the kit's table with whole rules and the derivations they need, and the bad case of
 ``make drc-extra-case`` shows that the split run finds exactly the markers of the kit's own unsplit table. On the first
 stepping's GDS of this release (``build/flow/results/6_final.gds`` of this run), six parts on 8 threads took 75 minutes
-46 seconds, the longest part being one latch-up derivation that runs 76 minutes on its own:
+46 seconds, the longest part being the latch-up rule LU.c1 alone, 76 minutes:
 
 .. code-block:: text
 
