@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Block grid
 # The TopMetal1 straps are the block's supply pins and collect the Metal1 rails through via stacks. TopMetal2 belongs to the chip.
-# Each stack takes two to three Metal3 and Metal5 tracks at every rail it meets, so a strap column
-# holds four to five fewer horizontal tracks per gcell than its neighbours; at a pitch of 75.6 um the
+# Each stack blocks Metal3 and Metal5 tracks around every rail it meets, so a strap column held 21 or
+# 22 horizontal tracks per gcell where a column clear of straps held 24; at a pitch of 75.6 um the
 # last global-route overflows lay on such columns in the merger's rows. One strap of each supply
 # every 151.2 um halves those columns, and the static drop stays a small part of its share.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
