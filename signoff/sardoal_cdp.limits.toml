@@ -37,11 +37,15 @@ modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.04, 0.22]
 
-# Sampler words
+# Sampler words. The sampler sends its word clock with the words, and that clock drives the
+# clk pin across the notch, so the words are timed from the clock at the clk pin: the block's
+# own clock insertion delay counts against hold at its pin registers, with no hold time asked
+# of the sampler beyond its clock edge.
 [[timing.port]]
 name = ["smp_word"]
 modes = ["func"]
 input_ns = [0.0, 3.3]
+against = "pin"
 
 # Record and trigger ports toward the DAQ serializer
 [[timing.port]]
