@@ -70,9 +70,13 @@ set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
 # Sampler words
+# The sampler launches each word on its word clock, and that clock drives the clk pin
+# across the notch. The words are therefore timed from the clock at the clk pin, with
+# no reference pin: the block's own insertion delay counts against hold at the pin
+# registers, and their delay cells inside the block make it up.
 set smp_ports [get_ports smp_word*]
-set_input_delay {*}$core_edge -max 3.3 $smp_ports
-set_input_delay {*}$core_edge -min 0.0 $smp_ports
+set_input_delay -clock clk -max 3.3 $smp_ports
+set_input_delay -clock clk -min 0.0 $smp_ports
 
 # Record and trigger interface
 set record_inputs [get_ports {single_ready coinc_ready}]

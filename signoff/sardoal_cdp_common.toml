@@ -4,11 +4,13 @@ patience = 3
 
 # Port budgets in the test modes
 # The specification's budgets are for the functional mode; the test modes keep them,
+# the sampler words timed from the clock at the clk pin as in the functional mode,
 # and the scan ports get 10 ns at the 40 ns test clocks.
 [[timing.port]]
 name = ["smp_word"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 3.3]
+against = "pin"
 
 [[timing.port]]
 name = ["single_valid", "single_data", "single_ready", "coinc_valid", "coinc_data", "coinc_ready", "trig_vec"]
