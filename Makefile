@@ -160,7 +160,7 @@ eco-changes-case: place
 
 # Layout after placement
 include tools/layout.mk
-CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,post_cts.tcl memory_clocks.tcl clock_report.tcl)
+CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,post_cts.tcl memory_clocks.tcl clock_report.tcl word_delays.tcl)
 GRT_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_route.tcl post_global_route.tcl port_buffers.tcl route_report.tcl clock_report.tcl)
 DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
@@ -171,7 +171,7 @@ HANDOFF := $(B)/results
 # Clock tree, then repair against the propagated clocks
 cts: place
 	@$(STAGE) $(STAMPS)/cts.sha \
-	  "$(ORFS) do-cts > $(B)/run_cts.log 2>&1; status=\$$?; grep -E '^clock report|^worst slack|^tns' $(B)/run_cts.log; exit \$$status" \
+	  "$(ORFS) do-cts > $(B)/run_cts.log 2>&1; status=\$$?; grep -E '^clock report|^word delays|^worst slack|^tns' $(B)/run_cts.log; exit \$$status" \
 	  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) $(SDC) $(CTS_SCRIPTS) $(ROOT)/tools/layout.mk
 
 # Global route with repair against the global routes

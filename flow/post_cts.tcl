@@ -10,8 +10,14 @@ estimate_parasitics -placement
 source $::env(CDP_FLOW)/memory_clocks.tcl
 source $::env(CDP_FLOW)/clock_report.tcl
 
-# Repair against the new budgets
-repair_timing_helper
+# Repair setup against the new budgets
+repair_timing_helper -setup
+
+# Delay cells on the sampler words, beside their pin registers
+source $::env(CDP_FLOW)/word_delays.tcl
+
+# Repair hold behind the delay cells
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
