@@ -166,7 +166,7 @@ DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
 HANDOFF := $(B)/results
 
-.PHONY: cts groute route final gds results handoff signoff hold-share scan-shift handoff-views insertion-delay eco-handoff
+.PHONY: cts groute route final gds results handoff signoff hold-share word-delays scan-shift handoff-views insertion-delay eco-handoff
 
 # Clock tree, then repair against the propagated clocks
 cts: place
@@ -218,6 +218,17 @@ hold-share: results
 	  --max-percent 0.5 > /dev/null
 	@echo "hold share: the bad case fails as it must"
 
+# Delay cells on the sampler words beside their pin registers, and the same check failing with one cell moved 100 um
+# Five of the largest delay cells side by side span 21.6 um, so 40 um leaves the legalizer the neighbouring rows.
+word-delays: results
+	python3 scripts/check_word_delays.py --def $(HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --list $(B)/word_delays.txt
+	python3 tests/cases/apply_case.py tests/cases/word_delay_far.py $(HANDOFF)/6_final.def $(B)/word_delay_far.def
+	! python3 scripts/check_word_delays.py --def $(B)/word_delay_far.def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(B)/word_delay_far.log
+	grep -q 'FAIL.*too far' $(B)/word_delay_far.log
+	@echo "word delays: the moved cell fails as it must"
+
 # Scan shift through every chain of the routed netlist, and the same simulation failing with one chain cut
 scan-shift: results
 	$(SCAN_SHIFT) $(HANDOFF)/6_final.v $(HANDOFF)/6_final.def
@@ -235,7 +246,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) $(ORFS_ARGS)
 ECO_SCRIPTS := $(addprefix $(ROOT)/eco/,eco.tcl eco_figures.tcl sardoal_cdp_eco.sdc)
 
-.PHONY: eco eco-parasitics eco-checks eco-equivalence eco-changes eco-hold-share eco-scan-shift
+.PHONY: eco eco-parasitics eco-checks eco-equivalence eco-changes eco-hold-share eco-word-delays eco-scan-shift
 
 # The sign-off's own parasitics of the routed base, at each corner, for the ECO to start from
 ECO_PARASITICS := $(B)/eco_parasitics
@@ -285,6 +296,11 @@ eco-equivalence: eco results
 	! $(PROVE_ECO) $(HANDOFF)/6_final.v $(ECO_B)/bad_netlist.v $(ECO_B)/equivalence_bad > /dev/null
 	@echo "eco equivalence: the changed gate fails as it must"
 
+# Delay cells on the sampler words of the production stepping
+eco-word-delays: eco
+	python3 scripts/check_word_delays.py --def $(ECO_HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --list $(ECO_B)/word_delays.txt
+
 # Scan shift through every chain of the production stepping's netlist
 eco-scan-shift: eco
 	$(SCAN_SHIFT) $(ECO_HANDOFF)/6_final.v $(ECO_HANDOFF)/6_final.def
@@ -295,6 +311,7 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \
 	$(MAKE) --no-print-directory eco-hold-share || status=1; \
+	$(MAKE) --no-print-directory eco-word-delays || status=1; \
 	exit $$status
 
 # The kit's full DRC deck on each stepping's GDS, extra rules and density included
@@ -346,6 +363,7 @@ signoff: results
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory hold-share || status=1; \
+	$(MAKE) --no-print-directory word-delays || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
