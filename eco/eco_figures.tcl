@@ -54,6 +54,20 @@ proc cdp_eco_figures {label out_file} {
     set ends [find_timing_paths -path_delay min -scenes $scene -slack_max 0.02 \
       -group_path_count 100000 -endpoint_path_count 1]
     lappend lines "$label $scene hold endpoints under 0.020: [llength $ends]"
+
+    # Hold of the sampler words at their pin registers
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -from [get_ports smp_word*] -scenes $scene \
+      -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "eco figures: no smp_word hold path at the $scene corner"
+    }
+    lappend lines [format "%s %s smp_word hold worst slack: %.3f" $label $scene $worst]
   }
 
   # Transition against the SDC's limit
