@@ -4,8 +4,9 @@ import argparse
 import re
 import sys
 
-# Cells that the hold repair inserts are named hold<number>
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Cells that the hold repair inserts are named hold<number>, and the delay cells on the
+# sampler words hold_word<bit>_<number>
+HOLD_NAME = re.compile(r"^hold(_word\d+_)?\d+$")
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_")
 
 
