@@ -33,24 +33,29 @@ def read_report(path):
 
 
 def port_budgets(path):
-    """Delay of each port against its clock's reference register, from the written constraints."""
+    """Delay of each port against its clock's reference register or its clock pin, from the written constraints."""
     budgets = {}
     bits = {}
-    pattern = re.compile(r"^set_(input|output)_delay\s+(\S+)\s+-clock \[get_clocks \{(\w+)\}\]\s+-(min|max)\s.*"
-                         r"-reference_pin .*\[get_ports \{([^}\[]+)(?:\[(\d+)\])?\}\]\s*$")
+    references = {}
+    pattern = re.compile(r"^set_(input|output)_delay\s+(\S+)\s+-clock \[get_clocks \{(\w+)\}\]\s+-(min|max)\s(.*)"
+                         r"\[get_ports \{([^}\[]+)(?:\[(\d+)\])?\}\]\s*$")
     with open(path) as constraints:
         for line in constraints:
             found = pattern.match(line)
             if found:
-                direction, value, clock, side, port, bit = found.groups()
+                direction, value, clock, side, options, port, bit = found.groups()
+                reference = "register" if "-reference_pin" in options else "pin"
                 budgets.setdefault((direction, port, clock), {}).setdefault(side, set()).add(float(value))
+                references.setdefault((direction, port, clock), set()).add(reference)
                 if bit is not None:
                     bits.setdefault((direction, port, clock), set()).add(int(bit))
-    if not budgets:
+    if not any("register" in kinds for kinds in references.values()):
         fail(f"no port delay with a reference register in {path}")
     for (direction, port, clock), sides in budgets.items():
         if set(sides) != {"min", "max"} or any(len(values) != 1 for values in sides.values()):
             fail(f"{direction} {port} on {clock} has no single -min and -max")
+        if len(references[(direction, port, clock)]) != 1:
+            fail(f"{direction} {port} on {clock} counts from both a reference register and the clock pin")
 
     # Name a bus by its bit range where its bits go to more than one clock
     clocks = {}
@@ -63,7 +68,8 @@ def port_budgets(path):
         if len(clocks[port]) > 1 and found_bits:
             low, high = found_bits[0], found_bits[-1]
             label = f"``{port}[{high}:{low}]``" if high > low else f"``{port}[{low}]``"
-        key = (direction, clock, sides["min"].pop(), sides["max"].pop())
+        reference = references[(direction, port, clock)].pop()
+        key = (direction, clock, reference, sides["min"].pop(), sides["max"].pop())
         groups.setdefault(key, []).append(label)
     return groups
 
@@ -122,17 +128,18 @@ def main():
     print()
 
     # Port delays against the clock pin
+    # A port timed from the clock pin in the constraints has the same figures at every corner.
     rows = []
-    for (direction, clock, least, most), labels in sorted(port_budgets(args.sdc).items()):
+    for (direction, clock, reference, least, most), labels in sorted(port_budgets(args.sdc).items()):
         cells = []
         for corner in CORNERS:
             _, early, late = found[corner][1][clock]
-            shift = (early + late) / 2
+            shift = (early + late) / 2 if reference == "register" else 0.0
             if direction == "output":
                 shift = -shift
             cells.append(f"{least + shift:.3f} / {most + shift:.3f}")
-        rows.append([", ".join(labels), direction, f"``{clock}``", f"{least:.2f} / {most:.2f}"] + cells)
-    print(table(["Ports", "Direction", "Clock", "Against the register, min / max (ns)"] +
+        rows.append([", ".join(labels), direction, f"``{clock}``", reference, f"{least:.2f} / {most:.2f}"] + cells)
+    print(table(["Ports", "Direction", "Clock", "Counted from", "Budget, min / max (ns)"] +
                 [f"``{corner}`` at the pin (ns)" for corner in CORNERS], rows))
 
 
