@@ -175,8 +175,8 @@ bench runs, so each new run shares a simulation with an older one, for example `
 Hand-off
 --------
 
-The read-back of the hand-off views found one more fault of the plan, at the boundary with the sampler. It has no
-fix in the block.
+The read-back of the hand-off views found one more fault of the plan, at the boundary with the sampler. Release 1.2
+fixes it inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +194,11 @@ fix in the block.
        the sampler view launches a word 0.60 ns after its clock edge, and the block's pin registers capture 1.38 to
        1.58 ns after the edge at its pin (run 11; 1.56 to 1.86 ns in run 08), so the next word reaches them before
        they capture the current one.
-     - None in releases 1.0 and 1.1. The block's port budget counts from its registers' mean clock arrival, as the
-       specification's limits set it, and the block meets that budget. The integration notes state how long the
-       sampler must hold each word after its clock edge (1.010, 0.643 and 0.448 ns at slow, typical and fast), which
-       the interface has to provide.
-     - Read-back of the hand-off views in runs 08 and 11, which measures both figures at each corner.
+     - Releases 1.0 and 1.1 timed the words from the registers' mean clock arrival and left the gap to the sampler.
+       From release 1.2 the specification times them from the clock edge at the ``clk`` pin, with a minimum of 0.0 ns,
+       and each word bit gets a chain of four or five delay cells beside its pin register (``flow/word_delays.tcl``,
+       798 cells on 192 bits). Hold at the pin registers is +0.609 ns at slow and +0.234 ns at fast with 40 ps of
+       uncertainty, and the timing views give the words a hold time of -0.840, -0.513 and -0.350 ns (run 13).
+     - Sign-off timing of both steppings in every mode, the delay-cell check (``make word-delays``) and the read-back
+       of the hand-off views in run 13.
      - yes

@@ -68,10 +68,11 @@ and ``fast_1p32V_m40C`` 12% lower, and resistance stays nominal in all three. Th
 sign-off timing uses.
 
 The constraint files are the project's constraints read on the routed layout in each mode and written out by the timer.
-The project's constraints count the port budgets from the mean clock arrival at the registers through a helper of the
-sign-off command. In the written files each port delay names a reference register instead (``-reference_pin``), the
-register nearest that mean at all three corners, so the files read in any timing session with the netlist and need no
-sign-off installation. Read the netlist and the SPEF first. The clocks are propagated by the files themselves.
+The project's constraints time ``smp_word`` from the clock edge at the ``clk`` pin, and count every other port budget
+from the mean clock arrival at the registers through a helper of the sign-off command. In the written files each of
+those other port delays names a reference register instead (``-reference_pin``), the register nearest that mean at all
+three corners, so the files read in any timing session with the netlist and need no sign-off installation. Read the
+netlist and the SPEF first. The clocks are propagated by the files themselves.
 
 Building the views
 ------------------
@@ -223,10 +224,10 @@ through TopVia2 onto the straps.
      - TopMetal1, upright, 2.2 um wide, every 151.2 um from x = 98.18 um, over the L only, and a short strap at
        x = 2,088.84 um between y = 1,674.32 and 2,098.12 um
 
-The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.127% on
-``VDD`` and 0.153% on ``VSS`` (sign-off of run 11, first stepping). The chip's grid down to the block's pins can
-therefore take up to 2.87% on ``VDD`` and 2.84% on ``VSS``. The block drew 56.8 mW on the workload in the same run,
-and run 11 gives the production stepping's figures too.
+The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.126% on
+``VDD`` and 0.153% on ``VSS`` (sign-off of run 13, first stepping). The chip's grid down to the block's pins can
+therefore take up to 2.87% on ``VDD`` and 2.84% on ``VSS``. The block drew 56.9 mW on the workload in the same run,
+and run 13 gives the production stepping's figures too.
 
 Fill
 ----
@@ -258,95 +259,101 @@ the slow corner.
      - ``fast_1p32V_m40C`` min / max (ns)
    * - ``clk``
      - 9,159 registers
-     - 1.384 / 1.579
-     - 0.882 / 1.009
-     - 0.593 / 0.688
+     - 1.378 / 1.577
+     - 0.879 / 1.007
+     - 0.591 / 0.686
    * - ``clk``
      - 16 SRAM clock pins
-     - 0.625 / 1.310
-     - 0.422 / 0.838
-     - 0.299 / 0.584
+     - 0.623 / 1.307
+     - 0.419 / 0.834
+     - 0.291 / 0.579
    * - ``pclk``
      - 90 registers
-     - 0.363 / 0.370
-     - 0.236 / 0.242
-     - 0.166 / 0.175
+     - 0.364 / 0.370
+     - 0.236 / 0.243
+     - 0.166 / 0.176
 
-These figures come from the views of both steppings of run 11. The production stepping's views give the same table
-but for 1.309 and 0.837 ns in place of 1.310 and 0.838 ns at the SRAM maxima of the slow and typical corners. The
-timing views' clock tree arcs agree with the register figures to 1 ps (1.579 ns late at the slow corner with an ideal
-edge).
+These figures come from the views of both steppings of run 13, which give the same table.
 
 Port timing at the clock pins
 -----------------------------
 
-The constraints budget every port against the mean clock arrival at the block's registers, through the reference
-register. For the chip, the same budgets count from the rising edge at the block's ``clk`` or ``pclk`` pin. An input
-must arrive no later than the max figure and must not change before the min figure after that edge. For an output, the
-block meets an output delay up to the max figure against the edge at the pin, and the output does not change before
-the min figure, negated, after that edge. The reference register sits 1.470, 0.939 and 0.638 ns behind the ``clk`` pin
-and 0.367, 0.239 and 0.170 ns behind the ``pclk`` pin (slow, typical, fast).
+The sampler launches its words on the clock that drives the block's ``clk`` pin, so ``smp_word`` is timed from the
+rising edge at that pin. A word must arrive no later than 3.3 ns after that edge and may change at the edge itself.
+The block makes up its own insertion delay for hold with a chain of delay cells on each word bit, beside the bit's pin
+register.
+
+The other ports are budgeted against the mean clock arrival at the block's registers, through the reference register.
+For the chip, the same budgets count from the rising edge at the block's ``clk`` or ``pclk`` pin. An input must arrive
+no later than the max figure and must not change before the min figure after that edge. For an output, the block
+meets an output delay up to the max figure against the edge at the pin, and the output does not change before the min
+figure, negated, after that edge. The reference register sits 1.466, 0.934 and 0.634 ns behind the ``clk`` pin and
+0.368, 0.240 and 0.169 ns behind the ``pclk`` pin (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 7 11 15 15 14
+   :widths: 27 6 7 9 11 14 13 13
 
    * - Ports
      - Dir
      - Clock
-     - Against the register, min / max (ns)
+     - Counted from
+     - Budget, min / max (ns)
      - ``slow_1p08V_125C`` at the pin (ns)
      - ``typ_1p20V_25C`` at the pin (ns)
      - ``fast_1p32V_m40C`` at the pin (ns)
    * - ``smp_word``
      - in
      - ``clk``
+     - pin
      - 0.00 / 3.30
-     - 1.470 / 4.770
-     - 0.939 / 4.239
-     - 0.638 / 3.938
+     - 0.000 / 3.300
+     - 0.000 / 3.300
+     - 0.000 / 3.300
    * - ``single_ready``, ``coinc_ready``, ``scan_in[6:0]``
      - in
      - ``clk``
+     - register
      - 0.00 / 3.70
-     - 1.470 / 5.170
-     - 0.939 / 4.639
-     - 0.638 / 4.338
+     - 1.466 / 5.166
+     - 0.934 / 4.634
+     - 0.634 / 4.334
    * - ``single_valid``, ``single_data``, ``coinc_valid``, ``coinc_data``, ``trig_vec``, ``scan_out[6:0]``
      - out
      - ``clk``
+     - register
      - 0.00 / 3.70
-     - -1.470 / 2.230
-     - -0.939 / 2.761
-     - -0.638 / 3.062
+     - -1.466 / 2.234
+     - -0.934 / 2.766
+     - -0.634 / 3.066
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``scan_in[7]``
      - in
      - ``pclk``
+     - register
      - 0.00 / 8.00
-     - 0.367 / 8.367
-     - 0.239 / 8.239
-     - 0.170 / 8.170
+     - 0.368 / 8.368
+     - 0.240 / 8.240
+     - 0.169 / 8.169
    * - ``prdata``, ``pready``, ``pslverr``, ``scan_out[7]``
      - out
      - ``pclk``
+     - register
      - 0.00 / 8.00
-     - -0.367 / 7.633
-     - -0.239 / 7.761
-     - -0.170 / 7.830
+     - -0.368 / 7.632
+     - -0.240 / 7.760
+     - -0.169 / 7.831
 
 The table is for the functional mode. In the test modes both clocks run at 40 ns, and the scan ports have 10 ns
-against the register in place of 3.7 and 8 ns.
+against the register in place of 3.7 and 8 ns. ``smp_word`` keeps the same timing from the ``clk`` pin.
 
-The timing views show what the block needs at its pins. At ``smp_word`` the worst bit needs the word until 1.010, 0.643
-and 0.448 ns after the ``clk`` edge at the pin (slow, typical, fast), and its setup time is below zero at every corner.
-The sampler view's earliest launch, 0.60, 0.45 and 0.30 ns, is shorter than that by 0.410, 0.193 and 0.148 ns, so
-with the sampler's ``clk`` output wired straight to the block, as the two views abut, the words miss hold at the
-block's pin registers by those amounts. The block's budget counts from its registers' mean clock arrival, as the
-specification's port budgets do, and the sampler view's early launch counts from the clock at its own pins. This is an
-open item of the interface: the sampler must hold each word for the block's figures above after its clock edge, or
-the word path needs that much delay ahead of the block's pins. These figures are from the read-back of the first stepping's
-views in run 11. The production stepping's hold repair near the pins leaves 13, 11 and 12 ps less to cover (0.997,
-0.632 and 0.436 ns).
+The timing views show what the block needs at its pins. At ``smp_word`` the worst bit has a hold time of -0.840,
+-0.513 and -0.350 ns against the ``clk`` edge at the pin (slow, typical, fast), so a word may change at that edge, and
+a setup time of 2.134, 1.304 and 0.847 ns. With the sampler's ``clk`` output wired straight to the block, as the two
+views abut, the sampler view's earliest launch (0.60, 0.45 and 0.30 ns) leaves 1.440, 0.963 and 0.650 ns of hold
+margin, and its latest launch (3.0, 2.2 and 1.6 ns) leaves 2.216, 3.846 and 4.903 ns of setup margin. These figures
+are from the read-back of both steppings' views in run 13, which agree. Releases 1.0 and 1.1 timed the words from
+the registers' mean clock arrival and needed the sampler to hold each word up to 1.010 ns after its clock edge
+(design review R16).
 
 Test
 ----

@@ -33,7 +33,8 @@ Ports
      - in
      - 16 x LANES
      - ``clk``
-     - Lane ``i`` occupies bits ``16i+15`` to ``16i``. Bit ``16i`` is the earliest of the 16 samples
+     - Lane ``i`` occupies bits ``16i+15`` to ``16i``. Bit ``16i`` is the earliest of the 16 samples. A word may
+       change at the rising edge of ``clk`` at the block's pin and is valid from 3.3 ns after it
    * - ``single_valid``
      - out
      - 1

@@ -276,7 +276,10 @@ Timing budgets
      - 7.35 ns less 0.22 ns setup uncertainty, 5% derate and the scan flip-flop's setup and clock-to-output leaves about
        6.3 ns of logic and wire
    * - Sampler input to first flip-flop
-     - 7.35 ns less 3.3 ns of input delay and 0.22 ns leaves 3.8 ns, so the pin register sits at the pin
+     - The word is timed from the clock edge at the ``clk`` pin, so 7.35 ns less 3.3 ns of input delay and 0.22 ns
+       leaves 3.8 ns plus the pin register's clock insertion delay (about 1.5 ns). For hold the word may change at
+       that edge, so the path from the pin to the pin register must be longer than the insertion delay and the
+       register's hold time, at the slow and the fast corner
    * - Last flip-flop to record and trigger outputs
      - 7.35 ns less 3.7 ns and 0.22 ns leaves 3.4 ns, less the clock insertion delay
    * - SRAM read data to flip-flop
@@ -288,7 +291,8 @@ Timing budgets
      - At most one ``clk`` period, so they settle before the synchronized request is seen
 
 Hold is judged at the slow and fast corners with 40 ps of uncertainty. The pin registers and the SRAM inputs are the
-hold-critical paths and get their delay cells at the pins and macros, where the floorplan leaves room.
+hold-critical paths. Each sampler word bit gets a chain of delay cells beside its pin register, in the lane band, and
+the SRAM inputs get theirs at the macros.
 
 Floorplan
 ---------

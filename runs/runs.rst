@@ -121,3 +121,12 @@ Runs
      - as run 11
      - 0
      - as run 11
+   * - `r13 <r13_word_delays.rst>`_
+     - e6b0f19 layout, 474b692 record (RTL 14b0dcb, frozen)
+     - sampler words timed from the ``clk`` pin, delay cells at the pin registers; both steppings from a clean clone, SIGNOFF PASS for both, record written
+     - +1.070 (both)
+     - 0
+     - +0.047 (40 ps), +0.062 (60 ps); words +0.234 fast
+     - none at global route
+     - 0
+     - 1,865,817 (1,045,602 cells, 820,215 macros)

@@ -4,34 +4,34 @@ sardoal_cdp,bench_cycles,18631
 sardoal_cdp,bench_dropped,0
 sardoal_cdp,bench_single_rate,1
 sardoal_cdp,bench_trigger_latency,6
-sardoal_cdp,cell_area_um2,1.03638e+06
+sardoal_cdp,cell_area_um2,1.0456e+06
 sardoal_cdp,core_area_um2,4.36475e+06
 sardoal_cdp,die_area_um2,4.46054e+06
 sardoal_cdp,excepted_endpoints,19374
 sardoal_cdp,exceptions,14
-sardoal_cdp,hold_slack_ns,0.043277
+sardoal_cdp,hold_slack_ns,0.046691
 sardoal_cdp,max_delays_ns,7.35
 sardoal_cdp,period_ns,7.35
-sardoal_cdp,power_mw,56.8465
-sardoal_cdp,setup_slack_ns,1.09518
+sardoal_cdp,power_mw,56.885
+sardoal_cdp,setup_slack_ns,1.06971
 sardoal_cdp,synth_cells,45761
 sardoal_cdp,timed_endpoints,68731
-sardoal_cdp,wire_length_um,3.95015e+06
+sardoal_cdp,wire_length_um,3.95815e+06
 sardoal_cdp_eco,bench_coinc_rate,1
 sardoal_cdp_eco,bench_cycles,18631
 sardoal_cdp_eco,bench_dropped,0
 sardoal_cdp_eco,bench_single_rate,1
 sardoal_cdp_eco,bench_trigger_latency,6
-sardoal_cdp_eco,cell_area_um2,1.03673e+06
+sardoal_cdp_eco,cell_area_um2,1.04593e+06
 sardoal_cdp_eco,core_area_um2,4.36475e+06
 sardoal_cdp_eco,die_area_um2,4.46054e+06
 sardoal_cdp_eco,excepted_endpoints,19374
 sardoal_cdp_eco,exceptions,14
-sardoal_cdp_eco,hold_slack_ns,0.060518
+sardoal_cdp_eco,hold_slack_ns,0.06155
 sardoal_cdp_eco,max_delays_ns,7.35
 sardoal_cdp_eco,period_ns,7.35
-sardoal_cdp_eco,power_mw,56.847
-sardoal_cdp_eco,setup_slack_ns,1.09518
+sardoal_cdp_eco,power_mw,56.8849
+sardoal_cdp_eco,setup_slack_ns,1.06971
 sardoal_cdp_eco,synth_cells,45761
 sardoal_cdp_eco,timed_endpoints,68731
-sardoal_cdp_eco,wire_length_um,3.95091e+06
+sardoal_cdp_eco,wire_length_um,3.95857e+06
