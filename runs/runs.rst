@@ -130,3 +130,12 @@ Runs
      - none at global route
      - 0
      - 1,865,817 (1,045,602 cells, 820,215 macros)
+   * - `r14 <r14_release.rst>`_
+     - 3be84a9
+     - release 1.2 from a clean checkout, SIGNOFF PASS for both under the release bars
+     - +1.070 (both)
+     - 0
+     - +0.047 (40 ps), +0.062 (60 ps); words +0.234 fast
+     - as run 13
+     - 0
+     - as run 13

@@ -32,7 +32,7 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Global route | no overflow before detailed routing | no overflow, in the router's first route and after every repair | the ECO's incremental route | r13 |
 | Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r13 |
 | DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r13 |
-| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | extra-rule table: 2 markers (M2.c1), both inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6; the other 38 tables on release 1.0's layout: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs | not run | r10, r12 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | extra-rule table: 2 markers (M2.c1), both inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6; the other 38 tables on release 1.0's layout: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs | not run | r10, r14 |
 | Static IR drop | 3% per rail | 0.126% on VDD, 0.153% on VSS, fed at the TopMetal1 pins | 0.126% on VDD, 0.153% on VSS | r13 |
 | Power on the workload | | 56.9 mW | 56.9 mW | r13 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
@@ -43,18 +43,19 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 
 ## Status
 
-This is the layout of run 13, for release 1.2. The specification now times the sampler words from the clock edge at
-the `clk` pin, and each word bit has a chain of delay cells beside its pin register that makes up the block's own
-clock insertion delay, so the block holds a word that changes at that edge (design review R16, closed). `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 474b692 rebuilt both steppings with their views and ended in
-SIGNOFF PASS for `sardoal_cdp` (29 checks passed) and `sardoal_cdp_eco` (30 passed), and every own check passed
-(run 13). `runs/signoff.csv` holds the record of run 13, and `signoff/pending` is empty. Release 1.1 (tag `v1.1`)
-holds the layout of run 11.
+This is release 1.2, tagged `v1.2`. The specification now times the sampler words from the clock edge at the `clk`
+pin, and each word bit has a chain of delay cells beside its pin register that makes up the block's own clock
+insertion delay, so the block holds a word that changes at that edge (design review R16, closed). It carries the
+layout of run 13 and the production stepping made from it by the ECO. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 3be84a9 rebuilt both steppings to GDS with their views and ended in SIGNOFF PASS for both
+configurations under the release bars, `sardoal_cdp` (30 checks passed, the record among them) and `sardoal_cdp_eco`
+(31 passed), and every own check passed (run 14). `runs/signoff.csv` holds the record of run 13, which run 14
+matched, and `signoff/pending` is empty. The tagged commit adds only the records of run 14. Release 1.1 (tag `v1.1`)
+holds the layout of run 11, and release 1.0 (tag `v1.0`) that of run 07.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
 2,112 um. Later RTL changes need a reason from a report, a review finding or a failing test. The design is one flat
-level, so flat timing across a hierarchy does not apply. Release 1.0 (tag `v1.0`) holds the layout of run 07, with
-the same RTL, pins and outline.
+level, so flat timing across a hierarchy does not apply. All three releases have the same RTL, pins and outline.
 
 Open items:
 
@@ -71,9 +72,10 @@ Open items:
   `cdp_single_buf.sv:269` is proved equivalent by an open proof engine, since the equivalence tool gave no answer.
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
 - The kit's full deck reports the block's densities, since the block carries no fill, and off-grid Metal1 pin shapes
-  inside the kit's SRAMs (run 10, release 1.0's layout). Its extra-rule table, now run in partial decks, finds two
-  M2.c1 markers inside a cell of the kit's dual-port SRAM and none in the block's drawing, on the first stepping's GDS
-  of both releases (run 12). The production stepping's GDS and the other 38 tables on release 1.1's GDS were not run.
+  inside the kit's SRAMs (run 10, release 1.0's layout). Its extra-rule table, run in partial decks, finds two M2.c1
+  markers inside a cell of the kit's dual-port SRAM and none in the block's drawing, on the first stepping's GDS of
+  all three releases (runs 12 and 14). The production stepping's GDS of release 1.2 was still being checked when
+  release 1.2 was recorded, and the other 38 tables were not run on the GDS files of releases 1.1 and 1.2.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
