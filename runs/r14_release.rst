@@ -61,7 +61,8 @@ alone:
    M2.c1 | RM_IHPSG13_2P_ROWDEC6 | polygon: (9.99,5.14;9.99,5.33;10.18,5.33;10.18,5.14)
 
 These are the two markers of releases 1.0 and 1.1, inside ``RM_IHPSG13_2P_ROWDEC6``, a cell of the kit's dual-port
-SRAM GDS, and none lies in the block's own drawing. The same table on the production stepping's GDS had not finished when this record was written. The deck's other 38 tables were not run on this release's
+SRAM GDS, and none lies in the block's own drawing. On the production stepping's GDS it took 110 minutes and
+found the same two markers and nothing else (``drc extra: 6 reports read, 6615 s in all``). The deck's other 38 tables were not run on this release's
 GDS files; on release 1.0 they reported only the density and SRAM off-grid pin markers that run 10 lists.
 
 Not checked

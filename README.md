@@ -32,7 +32,7 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Global route | no overflow before detailed routing | no overflow, in the router's first route and after every repair | the ECO's incremental route | r13 |
 | Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r13 |
 | DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r13 |
-| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | extra-rule table: 2 markers (M2.c1), both inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6; the other 38 tables on release 1.0's layout: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs | not run | r10, r14 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | extra-rule table: 2 markers (M2.c1), both inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6; the other 38 tables on release 1.0's layout: density only (no fill, the chip fills) and off-grid Metal1 pins inside the kit's SRAMs | extra-rule table: the same 2 markers, none in the block's drawing | r10, r14 |
 | Static IR drop | 3% per rail | 0.126% on VDD, 0.153% on VSS, fed at the TopMetal1 pins | 0.126% on VDD, 0.153% on VSS | r13 |
 | Power on the workload | | 56.9 mW | 56.9 mW | r13 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
@@ -74,8 +74,8 @@ Open items:
 - The kit's full deck reports the block's densities, since the block carries no fill, and off-grid Metal1 pin shapes
   inside the kit's SRAMs (run 10, release 1.0's layout). Its extra-rule table, run in partial decks, finds two M2.c1
   markers inside a cell of the kit's dual-port SRAM and none in the block's drawing, on the first stepping's GDS of
-  all three releases (runs 12 and 14). The production stepping's GDS of release 1.2 was still being checked when
-  release 1.2 was recorded, and the other 38 tables were not run on the GDS files of releases 1.1 and 1.2.
+  all three releases and on release 1.2's production stepping (runs 12 and 14). The other 38 tables were not run on
+  the GDS files of releases 1.1 and 1.2.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Building
