@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size 31,000 logic cells at 16 lanes; this ceiling is twice that
+# Planned size about 31,000 logic cells, which the trial synthesis met at 12 lanes;
+# this ceiling is twice that
 cells = 62000
 
 [limits]
@@ -40,10 +41,11 @@ uncertainty_ns = [0.04, 0.22]
 # Sampler words. The sampler sends its word clock with the words, and that clock drives the
 # clk pin across the notch, so the words are timed from the clock at the clk pin: the block's
 # own clock insertion delay counts against hold at its pin registers, with no hold time asked
-# of the sampler beyond its clock edge.
+# of the sampler beyond its clock edge. The same holds in the test modes, where the words are
+# captured on the tester's clock at the same pin.
 [[timing.port]]
 name = ["smp_word"]
-modes = ["func"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 3.3]
 against = "pin"
 

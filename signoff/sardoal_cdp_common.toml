@@ -3,19 +3,9 @@ design = "design.json"
 patience = 3
 
 # Port budgets in the test modes
-# The specification's budgets are for the functional mode; the test modes keep them,
-# and the scan ports get 10 ns at the 40 ns test clocks.
-
-# Sampler words in the test modes
-# The constraints time the words from the clock at the clk pin in every mode, as the
-# specification's limits do in the functional mode. Only those limits may time a port
-# from the pin, so this entry bounds the same delays against the registers' mean clock
-# arrival: 0.0 ns at the pin lies before the mean, and 3.3 ns at the pin lies 1.71 ns
-# after it at the slow corner (run 13), more at the others.
-[[timing.port]]
-name = ["smp_word"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 1.5]
+# The specification's budgets are for the functional mode, apart from the sampler words, whose
+# budget covers the test modes too; the test modes keep the others, and the scan ports get 10 ns
+# at the 40 ns test clocks.
 
 [[timing.port]]
 name = ["single_valid", "single_data", "single_ready", "coinc_valid", "coinc_data", "coinc_ready", "trig_vec"]
