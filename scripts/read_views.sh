@@ -25,8 +25,8 @@ CDP_VIEWS=$views CDP_LEF=$lef CDP_WORK=$work openroad -no_splash -exit "$root/sc
 status=$?
 {
   echo "Fresh OpenROAD session: technology LEF, $lef and the sampler's LEF, the three Liberty views of"
-  echo "$views with the sampler's, and a top (chip_top.v) that holds both blocks, the sampler driving clk"
-  echo "and smp_word, every other port of sardoal_cdp at the top's pins."
+  echo "$views with the sampler's min and max views, and a top (chip_top.v) that holds both blocks, the"
+  echo "sampler driving clk and smp_word, every other port of sardoal_cdp at the top's pins."
   echo
   grep "^read views" "$work/read_views.log"
   grep -E "^(Error|\[ERROR|\[WARNING)" "$work/read_views.log"

@@ -83,11 +83,13 @@ puts $channel "endmodule"
 close $channel
 
 # Timing views, each corner in a scene of its own
+# The sampler's min view holds its early launch and the max view its late one.
 set corners [dict keys $::cdp_corners]
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner $views/sardoal_cdp_$corner.lib
-  read_liberty -corner $corner $sampler/sige_sampler_$corner.lib
+  read_liberty -corner $corner -min $sampler/sige_sampler_${corner}_min.lib
+  read_liberty -corner $corner -max $sampler/sige_sampler_${corner}_max.lib
 }
 read_verilog $top
 link_design chip_top
@@ -143,27 +145,8 @@ foreach corner $corners {
       fail "$corner: no $pattern for $label"
       continue
     }
-    set found($name) [expr {$sign * $value}]
-    puts [format "read views: %-16s %-27s %7.3f ns" $corner $label $found($name)]
+    puts [format "read views: %-16s %-27s %7.3f ns" $corner $label [expr {$sign * $value}]]
   }
-
-  # Sampler launch against the word pins
-  # The sampler's view gives its early and late launch as two timing groups, which the timer reads as one
-  # (STA-1214), so the margins are taken here from the view's own numbers.
-  set channel [open $sampler/sige_sampler_$corner.lib]
-  set launches [lmap {- value} [regexp -all -inline {cell_rise \(scalar\) \{ values \("([-0-9.]+)"\)} [read $channel]] {set value}]
-  close $channel
-  if {![llength $launches] || ![info exists found(word_setup)] || ![info exists found(word_hold)]} {
-    fail "$corner: no sampler launch or word check"
-    continue
-  }
-  set early [tcl::mathfunc::min {*}$launches]
-  set late [tcl::mathfunc::max {*}$launches]
-  puts [format "read views: %-16s %-27s %7.3f ns (late launch %.3f ns)" $corner "sampler words, setup margin" \
-    [expr {7.35 - $late - $found(word_setup)}] $late]
-  puts [format "read views: %-16s %-27s %7.3f ns (early launch %.3f ns)" $corner "sampler words, hold margin" \
-    [expr {$early - $found(word_hold)}] $early]
-  unset found
 }
 
 if {$failures} {
