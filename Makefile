@@ -378,6 +378,8 @@ signoff: results
 	$(MAKE) --no-print-directory word-delays || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory interface-check || status=1; \
+	$(MAKE) --no-print-directory eco-interface-check || status=1; \
 	exit $$status
 
 # Hand-off views of a revision
@@ -478,7 +480,7 @@ define views_read
 	   ! python3 $(ROOT)/scripts/gds_memories.py $(call view_dir,$(2))/sardoal_cdp.gds --top sardoal_cdp --bad > /dev/null && \
 	   echo 'read views: the abstract without a pin and the GDS with an empty memory fail as they must'" \
 	  $(addprefix $(call view_dir,$(2))/sardoal_cdp,.lef .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
-	  $(addprefix $(ROOT)/scripts/,read_views.sh read_views.tcl gds_memories.py) $(VIEW_SETUP)
+	  $(addprefix $(ROOT)/scripts/,read_views.sh read_views.tcl gds_memories.py) $(VIEW_SETUP) $(ROOT)/views/sige_sampler
 endef
 
 define revision_views
@@ -510,3 +512,25 @@ insertion-delay:
 # Production stepping, made by the ECO on the routed base
 eco-handoff: eco $(ECO_HANDOFF)/6_final.odb
 	$(call revision_views,$(ECO_HANDOFF),$(ECO_SDC),eco)
+
+# Sampler words across the notch
+# Each revision's timing views against the sampler's view at every corner, and the same check failing with the
+# sampler's early launch moved 2 ns earlier. The production stepping's constraint file sources the base file.
+.PHONY: interface-check eco-interface-check
+
+define interface_check
+	@mkdir -p $(call view_work,$(1))
+	@$(STAGE) $(STAMPS)/views_$(1)_interface.sha \
+	  "bash $(ROOT)/scripts/interface_check.sh $(call view_dir,$(1)) $(call view_work,$(1)) $(2) && \
+	   ! bash $(ROOT)/scripts/interface_check.sh $(call view_dir,$(1)) $(call view_work,$(1)) $(2) --bad > /dev/null && \
+	   grep -q '^interface check: FAIL .*: hold slack below zero' $(call view_work,$(1))/bad/interface_check.txt && \
+	   echo 'interface check: the early launch moved 2 ns earlier fails hold as it must'" \
+	  $(addprefix $(call view_dir,$(1))/sardoal_cdp,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) $(2) $(SDC) \
+	  $(ROOT)/views/sige_sampler $(addprefix $(ROOT)/scripts/,interface_check.sh interface_check.tcl) $(VIEW_SETUP)
+endef
+
+interface-check: handoff
+	$(call interface_check,base,$(SDC))
+
+eco-interface-check: eco-handoff
+	$(call interface_check,eco,$(ECO_SDC))
