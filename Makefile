@@ -2,8 +2,24 @@
 
 ROOT := $(CURDIR)
 CDP_ROOT := $(ROOT)
+
+# Level
+# LEVEL=sardoal_cdp16 takes the layout stages to the sixteen-lane derivative, in a build folder of its own.
+LEVEL ?= sardoal_cdp
+ifeq ($(LEVEL),sardoal_cdp16)
+DESIGN_JSON ?= design16.json
+BUILD ?= build/cdp16
+SDC := $(ROOT)/constraints/sardoal_cdp16.sdc
+CONFIG := $(ROOT)/flow/cdp16/config.mk
+LEVEL_PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,cdp16/pre_global_place.tcl cdp16/post_global_place.tcl reset_root.tcl)
+else ifeq ($(LEVEL),sardoal_cdp)
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
+SDC := $(ROOT)/constraints/sardoal_cdp.sdc
+CONFIG := $(ROOT)/flow/config.mk
+else
+$(error unknown LEVEL $(LEVEL))
+endif
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -15,12 +31,11 @@ STAMPS := $(B)/stamps
 STAGE := $(ROOT)/flow/stage.sh
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-SDC := $(ROOT)/constraints/sardoal_cdp.sdc
-CONFIG := $(ROOT)/flow/config.mk
-RESULTS := $(B)/orfs/results/ihp-sg13g2/sardoal_cdp/base
+RESULTS := $(B)/orfs/results/ihp-sg13g2/$(TOP)/base
 FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/,outline.tcl pins.tcl floorplan.tcl tracks.tcl routing_layers.tcl \
   macros.tcl tapcell.tcl scan_swap.tcl pdn.tcl check_supply.tcl)
-PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_place.tcl post_global_place.tcl read_flops.tcl scan_stitch.tcl place_checks.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_place.tcl post_global_place.tcl read_flops.tcl scan_stitch.tcl place_checks.tcl) \
+  $(LEVEL_PLACE_SCRIPTS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) CDP_BUILD=$(B) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
@@ -38,10 +53,10 @@ synth:
 	@$(STAGE) $(STAMPS)/synth.sha \
 	  "rm -rf $(B)/synth/source && mkdir -p $(B)/synth/source && cp --parents $(RTL) $(B)/synth/source/ && \
 	   cd $(B)/synth && $(SYNTHESIZE) $(TOP) $(B)/synth $(THREADS) $(B)/synth/files.f > synth.log 2>&1 && \
-	   python3 $(ROOT)/flow/size_outline.py $(B)/synth/cell_usage.txt > $(B)/synth/counts.txt && cat $(B)/synth/counts.txt && \
+	   python3 $(ROOT)/flow/size_outline.py $(B)/synth/cell_usage.txt $(CONFIG) > $(B)/synth/counts.txt && cat $(B)/synth/counts.txt && \
 	   { echo \"synthesis of \$$(date -u +%FT%TZ), RTL at \$$(git -C $(ROOT) describe --always --dirty)\"; cat $(B)/synth/counts.txt; echo; } \
 	   >> $(B)/synth_counts.txt" \
-	  $(RTL) $(B)/synth/files.f $(ROOT)/tools/synth.tcl $(SDC) $(ROOT)/flow/size_outline.py
+	  $(RTL) $(B)/synth/files.f $(ROOT)/tools/synth.tcl $(SDC) $(ROOT)/flow/size_outline.py $(CONFIG)
 
 # Floorplan, macros, scan swap and grid
 floorplan: synth

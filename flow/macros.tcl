@@ -32,7 +32,8 @@ proc cdp_record_buffers {master_name} {
   foreach inst [$::cdp_block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
     set path [$inst getName]
-    if {![regexp {^(?:g_buf\\?\[(\d+)\\?\]\.u_single_buf|u_single_buf_(\d+))\.u_sram\.u_macro$} $path -> generated suffixed]} {
+    set pattern {(?:g_buf\\?\[(\d+)\\?\]\.u_single_buf|u_single_buf_(\d+))\.u_sram\.u_macro$}
+    if {![regexp "^[string map {. \\.} $::cdp_core_path]$pattern" $path -> generated suffixed]} {
       error "macros: $master_name instance $path is no record buffer"
     }
     lappend found [list [expr {$generated ne "" ? $generated : $suffixed}] $inst]
@@ -98,8 +99,8 @@ foreach first [list 0 $arm] \
 # Histogram banks, north-east corner of the north-west arm, facing each other
 # Their east side, toward the corridor, stands on the router's grid.
 set x [cdp_side_edge_x [[ord::get_db] findMaster $narrow] [expr {$half - $narrow_width}] east down]
-set bank_1 [cdp_macro u_hist.u_bank_1.u_macro $narrow]
-set bank_0 [cdp_macro u_hist.u_bank_0.u_macro $narrow]
+set bank_1 [cdp_macro ${::cdp_core_path}u_hist.u_bank_1.u_macro $narrow]
+set bank_0 [cdp_macro ${::cdp_core_path}u_hist.u_bank_0.u_macro $narrow]
 set y [expr {[cdp_put $bank_0 $x [expr {$high - $single_height}] down] - $single_height}]
 cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
 
@@ -107,8 +108,8 @@ cdp_put $bank_1 $x [expr {$y - $facing - $single_height}] up
 # The write and read logic lies south of the stack. The lower bank's pins face it directly, and the
 # upper bank's channel reaches it through the corridor and the mouth left at the east edge.
 lassign [cdp_pair_stack] x lower upper
-set bank_1 [cdp_macro u_pair_buf.u_bank_1.u_macro $wide]
-set bank_0 [cdp_macro u_pair_buf.u_bank_0.u_macro $wide]
+set bank_1 [cdp_macro ${::cdp_core_path}u_pair_buf.u_bank_1.u_macro $wide]
+set bank_0 [cdp_macro ${::cdp_core_path}u_pair_buf.u_bank_0.u_macro $wide]
 cdp_put $bank_0 $x $upper down
 cdp_put $bank_1 $x $lower down
 

@@ -7,6 +7,10 @@ set ::cdp_dbu [$::cdp_block getDbUnitsPerMicron]
 set ::cdp_side [expr {[[$::cdp_block getDieArea] xMax] / double($::cdp_dbu)}]
 set ::cdp_half [expr {$::cdp_side / 2.0}]
 
+# Path of the core inside the level
+# The sixteen-lane level wraps the core in one instance, so its cells carry that prefix.
+set ::cdp_core_path [expr {[info exists ::env(CDP_CORE_PATH)] ? $::env(CDP_CORE_PATH) : ""}]
+
 # Core after snapping to rows and sites
 set core [$::cdp_block getCoreArea]
 set ::cdp_core [list [expr {[$core xMin] / double($::cdp_dbu)}] [expr {[$core yMin] / double($::cdp_dbu)}] \

@@ -35,9 +35,8 @@ def cell_areas(path):
     return areas
 
 
-def configured_side():
-    """Side that flow/config.mk sets."""
-    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
+def configured_side(path):
+    """Side that the layout settings set."""
     with open(path) as config:
         for line in config:
             found = re.match(r"\s*export\s+CDP_SIDE\s*\??=\s*([0-9.]+)", line)
@@ -52,6 +51,8 @@ def l_core(side):
 
 def main():
     usage = {}
+    # Cell usage, and the layout settings of the level (flow/config.mk unless named)
+    config = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.mk")
     with open(sys.argv[1]) as report:
         for line in report:
             fields = line.split()
@@ -87,7 +88,7 @@ def main():
     print(f"side for the north-west stack {floor:.0f} um")
     print(f"side for the corridor, the coincidence stack and its east mouth {bend:.0f} um")
     print(f"side, the largest of the three {chosen} um")
-    configured = configured_side()
+    configured = configured_side(config)
     used = cell_area + growth + macro_area
     print(f"starting utilization over the L core at the configured side of {configured:.0f} um "
           f"{100.0 * used / l_core(configured):.1f}%")
