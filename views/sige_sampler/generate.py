@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Black-box views of the SiGe sampler."""
 import argparse
+import math
 import os
 import re
 
@@ -38,7 +39,8 @@ def lanes():
 
 
 def snap(value, pitch):
-    return round(value / pitch) * pitch
+    # Halves round away from zero, as the layout scripts' Tcl round() does.
+    return math.floor(value / pitch + 0.5) * pitch
 
 
 def lane_pins(side, margin, count):
