@@ -199,6 +199,7 @@ fixes it inside the block.
        and each word bit gets a chain of four or five delay cells beside its pin register (``flow/word_delays.tcl``,
        798 cells on 192 bits). Hold at the pin registers is +0.609 ns at slow and +0.234 ns at fast with 40 ps of
        uncertainty, and the timing views give the words a hold time of -0.840, -0.513 and -0.350 ns (run 13).
-     - Sign-off timing of both steppings in every mode, the delay-cell check (``make word-delays``) and the read-back
-       of the hand-off views in run 13.
+     - Sign-off timing of both steppings in every mode, the delay-cell check (``make word-delays``), and the interface
+       check (``make interface-check``), which times the sampler view against each stepping's timing view at three
+       corners, passes on release 1.3 and fails on release 1.1's block view (run 15).
      - yes

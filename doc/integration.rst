@@ -199,11 +199,114 @@ name and abuts it, so the two connect without routing.
      - Metal4
      - ``clk`` at the north-east corner, an output, then ``smp_word[96]`` to ``smp_word[191]``, outputs
 
-Its supply pins ``VDD`` and ``VSS`` are one TopMetal1 strap each. Its Liberty views at the three corners launch the
-words on the rising edge of its ``clk`` pin, at the earliest 0.60, 0.45 and 0.30 ns and at the latest 3.00, 2.20 and
-1.60 ns (slow, typical, fast). The views give the early and late launch as two timing groups, which OpenSTA reads as one
-(warning STA-1214), so the early launch is compared with the block by hand in `Port timing at the clock pins`_.
-``sige_sampler.sv`` is the behavioural model that the testbench uses.
+Its supply pins ``VDD`` and ``VSS`` are one TopMetal1 strap each. ``sige_sampler.sv`` is the behavioural model that
+the testbench uses.
+
+The sampler launches the words on the rising edge of its ``clk`` pin, and each corner has two Liberty views, one for
+each end of the launch window. The slews are those of the words at the sampler's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 13 13
+
+   * - Corner
+     - Min view, early launch
+     - Max view, late launch
+     - Launch, min / max (ns)
+     - Slew (ns)
+   * - ``slow_1p08V_125C``
+     - ``sige_sampler_slow_1p08V_125C_min.lib``
+     - ``sige_sampler_slow_1p08V_125C_max.lib``
+     - 0.60 / 3.00
+     - 0.30
+   * - ``typ_1p20V_25C``
+     - ``sige_sampler_typ_1p20V_25C_min.lib``
+     - ``sige_sampler_typ_1p20V_25C_max.lib``
+     - 0.45 / 2.20
+     - 0.22
+   * - ``fast_1p32V_m40C``
+     - ``sige_sampler_fast_1p32V_m40C_min.lib``
+     - ``sige_sampler_fast_1p32V_m40C_max.lib``
+     - 0.30 / 1.60
+     - 0.16
+
+Read both views of a corner, so that hold is timed from the early launch and setup from the late one. In OpenSTA and
+OpenROAD this is ``read_liberty -min`` for the min view and ``read_liberty -max`` for the max view, with
+``-corner <corner>`` added to both when a session holds several corners. Then create the word clock on the sampler
+instance's ``clk`` pin. The timer warns once for each view (STA-1214) because the launch arc starts at an output pin.
+The arc is read all the same. Never merge the two launches into one file as two timing groups of the same arc,
+because OpenSTA then keeps only one of them and no longer times hold from the early launch.
+
+The generator takes the lane count, the side ``S`` and the core margin on its command line, for example
+``views/sige_sampler/generate.py --lanes 16 --side <S> --margin 11.34``, which writes ``sige_sampler16`` into
+``views/sige_sampler16/``. With no options it writes the views above from ``flow/config.mk`` and the top's ``LANES``.
+
+Interface margins
+~~~~~~~~~~~~~~~~~
+
+``make interface-check`` (first stepping) and ``make eco-interface-check`` (production stepping) time the sampler view
+against the revision's timing views as the two abut, in an OpenROAD session for each corner. The word clock is created
+on the sampler's ``clk`` pin at 7.35 ns and propagated, and the stepping's own constraint file gives the clock
+uncertainty and the derates. The derates act on the sampler's launch, because the block's views carry their own in
+their check arcs, so the early launch counts at 95% of the figure above. Every ``smp_word`` bit must have a setup and a
+hold path, and no slack may be negative. The check fails on a negative slack, on a bit without a path and on a report
+that it cannot read, and it must also fail on a sampler view whose early launch is 2 ns earlier.
+
+``scripts/interface_check.sh`` runs the check, and you can call it on any folder of views as
+``bash scripts/interface_check.sh <views> <work folder> <constraint file>``. Its summary is ``interface_check.txt``
+and its slack for each bit ``interface_bits.txt``, both in ``build/flow/handoff/work/<revision>/``.
+
+.. list-table:: Worst slack of the sampler words
+   :header-rows: 1
+   :widths: 20 20 15 15 15 15
+
+   * - Stepping
+     - Corner
+     - Hold slack (ns)
+     - Hold, worst bit
+     - Setup slack (ns)
+     - Setup, worst bit
+   * - First
+     - ``slow_1p08V_125C``
+     - +1.370
+     - ``smp_word[0]``
+     - +1.846
+     - ``smp_word[155]``
+   * - First
+     - ``typ_1p20V_25C``
+     - +0.900
+     - ``smp_word[0]``
+     - +3.516
+     - ``smp_word[139]``
+   * - First
+     - ``fast_1p32V_m40C``
+     - +0.595
+     - ``smp_word[32]``
+     - +4.603
+     - ``smp_word[139]``
+   * - Production
+     - ``slow_1p08V_125C``
+     - +1.350
+     - ``smp_word[0]``
+     - +1.846
+     - ``smp_word[155]``
+   * - Production
+     - ``typ_1p20V_25C``
+     - +0.880
+     - ``smp_word[0]``
+     - +3.516
+     - ``smp_word[139]``
+   * - Production
+     - ``fast_1p32V_m40C``
+     - +0.575
+     - ``smp_word[32]``
+     - +4.603
+     - ``smp_word[139]``
+
+These figures come from the views of run 15 (release 1.3), whose layouts are those of release 1.2. The check takes the
+clock at the block's ``clk`` pin with no transition, because the sampler view gives its ``clk`` output none. With a
+clock slew of 0.30, 0.22 and 0.16 ns at that pin the block's worst hold time rises by about 0.14, 0.09 and 0.055 ns,
+so allow for that much less hold margin if the sampler's clock edge is slower than ideal.
 
 Supplies
 --------
@@ -344,16 +447,15 @@ figure, negated, after that edge. The reference register sits 1.466, 0.934 and 0
      - -0.169 / 7.831
 
 The table is for the functional mode. In the test modes both clocks run at 40 ns, and the scan ports have 10 ns
-against the register in place of 3.7 and 8 ns. ``smp_word`` keeps the same timing from the ``clk`` pin.
+against the register in place of 3.7 and 8 ns. ``smp_word`` keeps the same budget from the ``clk`` pin, because the
+tester's clock reaches the same pin.
 
 The timing views show what the block needs at its pins. At ``smp_word`` the worst bit has a hold time of -0.840,
 -0.513 and -0.350 ns against the ``clk`` edge at the pin (slow, typical, fast), so a word may change at that edge, and
-a setup time of 2.134, 1.304 and 0.847 ns. With the sampler's ``clk`` output wired straight to the block, as the two
-views abut, the sampler view's earliest launch (0.60, 0.45 and 0.30 ns) leaves 1.440, 0.963 and 0.650 ns of hold
-margin, and its latest launch (3.0, 2.2 and 1.6 ns) leaves 2.216, 3.846 and 4.903 ns of setup margin. These figures
-are from the read-back of both steppings' views in run 13, which agree. Releases 1.0 and 1.1 timed the words from
-the registers' mean clock arrival and needed the sampler to hold each word up to 1.010 ns after its clock edge
-(design review R16).
+a setup time of 2.134, 1.304 and 0.847 ns (read-back of both steppings' views, run 15). The margins that the
+sampler's launch leaves against them come from the interface check in `Interface margins`_. Releases 1.0 and 1.1 timed
+the words from the registers' mean clock arrival, and the interface check fails on release 1.1's block view by 0.480,
+0.256 and 0.203 ns of hold (design review R16).
 
 Test
 ----

@@ -139,3 +139,12 @@ Runs
      - as run 13
      - 0
      - as run 13
+   * - `r15 <r15_release.rst>`_
+     - 568427f
+     - release 1.3 from a clean checkout: words timed from the pin in every mode, interface check, full DRC deck; SIGNOFF PASS for both under the release bars
+     - +1.070 (both)
+     - 0
+     - +0.047 (40 ps), +0.062 (60 ps); words +0.234 fast in every mode
+     - as run 13
+     - 0 in sign-off; full deck 1,669 markers, none in the block
+     - as run 13
