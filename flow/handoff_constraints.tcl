@@ -11,7 +11,7 @@ foreach corner $corners {
 }
 cdp_read_def $::env(CDP_DEF)
 foreach corner $corners {
-  read_spef -corner $corner $::env(CDP_PARASITICS)/sardoal_cdp_$corner.spef
+  read_spef -corner $corner $::env(CDP_PARASITICS)/${::cdp_top}_$corner.spef
 }
 
 # Read the revision's constraints as sign-off does, from the project's root

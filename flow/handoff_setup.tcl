@@ -1,5 +1,11 @@
 # Kit views for the hand-off sessions
 
+# Top of the level, the twelve-lane block unless the build names another
+set ::cdp_top sardoal_cdp
+if {[info exists ::env(CDP_TOP)] && $::env(CDP_TOP) ne ""} {
+  set ::cdp_top $::env(CDP_TOP)
+}
+
 set ::cdp_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::cdp_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set ::cdp_macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}

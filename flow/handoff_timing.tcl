@@ -17,4 +17,4 @@ set_propagated_clock [all_clocks]
 
 # Leave source latency to the chip's tree
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sardoal_cdp_$corner -cell_name sardoal_cdp $::env(CDP_OUT)
+write_timing_model -library_name ${::cdp_top}_$corner -cell_name $::cdp_top $::env(CDP_OUT)

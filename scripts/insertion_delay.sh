@@ -10,6 +10,7 @@ sdc=$3
 out=$4
 bad=${5:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
+top=${CDP_TOP:-sardoal_cdp}
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 if [ "$bad" = --bad ]; then
   corners=slow_1p08V_125C
@@ -19,7 +20,7 @@ mkdir -p "$out"
 
 # One session a corner
 for corner in $corners; do
-  spef=$parasitics/sardoal_cdp_$corner.spef
+  spef=$parasitics/${top}_$corner.spef
   if [ "$bad" = --bad ]; then
     spef=""
   fi

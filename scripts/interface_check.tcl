@@ -20,17 +20,21 @@ proc stop {message} {
 # Margins of the stepping
 # Only top-level lines count, because the constraint files set mode-specific values inside if blocks.
 # A source line is followed when it resolves to a readable constraint file, so the production stepping's
-# file brings in the base file before its own hold uncertainty.
+# file and the sixteen-lane file bring in the base file before their own hold uncertainty. The file's
+# top-level set lines run in an interpreter of their own first, because a source line may name a variable.
 proc read_margins {file} {
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
+  set scope [interp create]
+  $scope eval [list info script $file]
   foreach line $lines {
-    if {[regexp {^source\s+(.+)$} $line -> target]} {
-      set caller [info script]
-      info script $file
-      set target [subst $target]
-      info script $caller
+    if {[regexp {^set\s} $line]} {
+      catch {$scope eval $line}
+    } elseif {[regexp {^source\s+(.+)$} $line -> target]} {
+      if {[catch {$scope eval [list subst $target]} target]} {
+        stop "cannot resolve the source line in $file: $line"
+      }
       if {[file extension $target] eq ".sdc" && [file readable $target]} {
         read_margins $target
       } else {
@@ -51,6 +55,7 @@ proc read_margins {file} {
       set ::margins(${side}_$kind) $value
     }
   }
+  interp delete $scope
 }
 read_margins $::env(CDP_SDC)
 foreach name {uncertainty_setup uncertainty_hold early_cell_delay early_net_delay late_cell_delay late_net_delay} {
@@ -63,11 +68,11 @@ progress [format "margins: uncertainty %s ns setup, %s ns hold, derates early %s
 
 # Abstracts of both blocks
 read_lef $::cdp_platform/lef/sg13g2_tech.lef
-read_lef $views/sardoal_cdp.lef
+read_lef $views/$::cdp_top.lef
 read_lef $sampler/$cell.lef
 
 # Word pins on both sides
-foreach {side master} [list block sardoal_cdp sampler $cell] {
+foreach {side master} [list block $::cdp_top sampler $cell] {
   set object [[ord::get_db] findMaster $master]
   if {$object eq "NULL"} {
     stop "no macro $master in the abstracts"
@@ -89,15 +94,15 @@ puts $channel "module chip_top ();"
 puts $channel "  wire clk;"
 puts $channel "  wire \[[expr {$bits - 1}]:0\] smp_word;"
 puts $channel "  $cell u_smp (.clk(clk), .smp_word(smp_word));"
-puts $channel "  sardoal_cdp u_cdp (.clk(clk), .smp_word(smp_word));"
+puts $channel "  $::cdp_top u_cdp (.clk(clk), .smp_word(smp_word));"
 puts $channel "endmodule"
 close $channel
 
 # Timing views of this corner alone, the sampler's early launch for min and late launch for max
-progress "reading $cell min and max views and sardoal_cdp_$corner.lib"
+progress "reading $cell min and max views and ${::cdp_top}_$corner.lib"
 read_liberty -min $sampler/${cell}_${corner}_min.lib
 read_liberty -max $sampler/${cell}_${corner}_max.lib
-read_liberty $views/sardoal_cdp_$corner.lib
+read_liberty $views/${::cdp_top}_$corner.lib
 read_verilog $top
 link_design chip_top
 
@@ -130,7 +135,7 @@ foreach {check delay} {hold min setup max} {
     if {![regexp {^ (\S+) } $block -> start] || $start ne "u_smp"
         || ![regexp -line "^Path Type: $delay\$" $block]
         || ![regexp -line "^\\s*$number\\s+$number \[\\^v\] u_smp/smp_word\\\[(\\d+)\\\] \\($cell\\)\$" $block -> launch - from]
-        || ![regexp -line "^\\s*$number\\s+$number \[\\^v\] u_cdp/smp_word\\\[(\\d+)\\\] \\(sardoal_cdp\\)\$" $block - - - to]
+        || ![regexp -line "^\\s*$number\\s+$number \[\\^v\] u_cdp/smp_word\\\[(\\d+)\\\] \\($::cdp_top\\)\$" $block - - - to]
         || ![regexp -line "^\\s*$number\\s+$number\\s+library $check time\$" $block -> library]
         || ![regexp -line "^\\s*$number\\s+slack \\((MET|VIOLATED)\\)\$" $block -> slack]} {
       stop "cannot read path $index of $report"

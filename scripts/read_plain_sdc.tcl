@@ -15,7 +15,7 @@ proc source {file args} {
 # Read the netlist at the typical corner
 cdp_read_libraries typ_1p20V_25C
 read_verilog $::env(CDP_NETLIST)
-link_design sardoal_cdp
+link_design $::cdp_top
 
 # Read the constraints
 read_sdc $::env(CDP_SDC)

@@ -7,7 +7,8 @@ views=$1
 work=$2
 bad=${3:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
-lef=$views/sardoal_cdp.lef
+top=${CDP_TOP:-sardoal_cdp}
+lef=$views/$top.lef
 mkdir -p "$work"
 summary=$work/read_views.txt
 
@@ -16,8 +17,8 @@ if [ "$bad" = --bad ]; then
   work=$work/bad
   mkdir -p "$work"
   summary=$work/read_views.txt
-  awk '/^  PIN single_valid$/ {skip = 1} !skip {print} /^  END single_valid$/ {skip = 0}' "$views/sardoal_cdp.lef" > "$work/sardoal_cdp.lef"
-  lef=$work/sardoal_cdp.lef
+  awk '/^  PIN single_valid$/ {skip = 1} !skip {print} /^  END single_valid$/ {skip = 0}' "$views/$top.lef" > "$work/$top.lef"
+  lef=$work/$top.lef
 fi
 
 # Read the abstract and the three timing views
@@ -26,7 +27,7 @@ status=$?
 {
   echo "Fresh OpenROAD session: technology LEF, $lef and the sampler's LEF, the three Liberty views of"
   echo "$views with the sampler's min and max views, and a top (chip_top.v) that holds both blocks, the"
-  echo "sampler driving clk and smp_word, every other port of sardoal_cdp at the top's pins."
+  echo "sampler driving clk and smp_word, every other port of $top at the top's pins."
   echo
   grep "^read views" "$work/read_views.log"
   grep -E "^(Error|\[ERROR|\[WARNING)" "$work/read_views.log"
@@ -34,7 +35,7 @@ status=$?
 
 # Check that the memories are in the GDS
 if [ "$bad" != --bad ]; then
-  python3 "$root/scripts/gds_memories.py" "$views/sardoal_cdp.gds" --top sardoal_cdp >> "$summary" 2>&1 || status=1
+  python3 "$root/scripts/gds_memories.py" "$views/$top.gds" --top "$top" >> "$summary" 2>&1 || status=1
 fi
 cat "$summary"
 if [ $status -ne 0 ]; then

@@ -12,12 +12,12 @@ proc fail {message} {
 # Abstract
 read_lef $::cdp_platform/lef/sg13g2_tech.lef
 read_lef $lef
-set master [[ord::get_db] findMaster sardoal_cdp]
+set master [[ord::get_db] findMaster $::cdp_top]
 if {$master eq "NULL"} {
-  error "read views: no macro sardoal_cdp in $lef"
+  error "read views: no macro $::cdp_top in $lef"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts [format "read views: LEF macro sardoal_cdp, class %s, %.3f by %.3f um" [$master getType] \
+puts [format "read views: LEF macro %s, class %s, %.3f by %.3f um" $::cdp_top [$master getType] \
   [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 
 # Pins and supplies
@@ -55,7 +55,11 @@ if {![dict exists $blocked OVERLAP]} { fail "no OVERLAP outline" }
 # Small top with the sampler in the notch
 # The sampler drives the word clock and the lane words, and every other port of the block is a port of the top.
 set sampler [file normalize [file join [file dirname [info script]] .. views sige_sampler]]
-read_lef $sampler/sige_sampler.lef
+if {[info exists ::env(CDP_SAMPLER)] && $::env(CDP_SAMPLER) ne ""} {
+  set sampler [file normalize $::env(CDP_SAMPLER)]
+}
+set sampler_cell [file tail $sampler]
+read_lef $sampler/$sampler_cell.lef
 set buses {}
 foreach name $signal_pins {
   if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
@@ -77,8 +81,8 @@ foreach {name high} $outside {
 }
 puts $channel "  wire clk;"
 puts $channel "  wire \[[dict get $buses smp_word]:0\] smp_word;"
-puts $channel "  sige_sampler u_smp (.clk(clk), .smp_word(smp_word));"
-puts $channel "  sardoal_cdp u_cdp ([join [lmap name [dict keys $buses] {string cat ".$name\($name\)"}] {, }]);"
+puts $channel "  $sampler_cell u_smp (.clk(clk), .smp_word(smp_word));"
+puts $channel "  $::cdp_top u_cdp ([join [lmap name [dict keys $buses] {string cat ".$name\($name\)"}] {, }]);"
 puts $channel "endmodule"
 close $channel
 
@@ -87,14 +91,14 @@ close $channel
 set corners [dict keys $::cdp_corners]
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/sardoal_cdp_$corner.lib
-  read_liberty -corner $corner -min $sampler/sige_sampler_${corner}_min.lib
-  read_liberty -corner $corner -max $sampler/sige_sampler_${corner}_max.lib
+  read_liberty -corner $corner $views/${::cdp_top}_$corner.lib
+  read_liberty -corner $corner -min $sampler/${sampler_cell}_${corner}_min.lib
+  read_liberty -corner $corner -max $sampler/${sampler_cell}_${corner}_max.lib
 }
 read_verilog $top
 link_design chip_top
 set liberty_pins {}
-set ports [[lindex [get_lib_cells */sardoal_cdp] 0] liberty_port_iterator]
+set ports [[lindex [get_lib_cells */$::cdp_top] 0] liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
   if {[$port is_pwr_gnd]} continue
@@ -107,7 +111,7 @@ while {[$ports has_next]} {
   $bits finish
 }
 $ports finish
-puts "read views: Liberty cell sardoal_cdp, [llength $liberty_pins] pins at each of [join $corners {, }]"
+puts "read views: Liberty cell $::cdp_top, [llength $liberty_pins] pins at each of [join $corners {, }]"
 foreach name $signal_pins {
   if {$name ni $liberty_pins} { fail "LEF pin $name has no Liberty pin" }
 }

@@ -4,7 +4,11 @@
 
 module tb_scan;
 
+`ifdef SARDOAL_CDP16
+  localparam int LANES = 16;
+`else
   localparam int LANES = 12;
+`endif
   localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 2000;
 
@@ -30,7 +34,12 @@ module tb_scan;
   int                  errors = 0;
   bit [MAX_LENGTH-1:0] pattern [CHAINS];
 
+  // The sixteen-lane derivative is a top of its own with the same ports.
+`ifdef SARDOAL_CDP16
+  sardoal_cdp16 dut (
+`else
   sardoal_cdp dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .smp_word     (smp_word),
