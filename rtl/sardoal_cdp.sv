@@ -32,6 +32,10 @@ module sardoal_cdp #(
   localparam int PAIRS = LANES*(LANES-1)/2;
   localparam int NBUF  = LANES/2;
 
+  // Frame queue depth, one slot beyond the deepest reject-mode queue that the envelope search finds:
+  // 14 waiting frames at 12 lanes and 16 at 16 lanes (the testbench's deepest run). 14 lanes take 17.
+  localparam int QUEUE_DEPTH = (LANES > 12) ? 17 : 15;
+
   logic core_rst_n;
   logic apb_rst_n;
   logic cg_test;
@@ -236,7 +240,8 @@ module sardoal_cdp #(
   // Coincidence frames
   cdp_pair_queue #(
     .LANES (LANES),
-    .PAIRS (PAIRS)
+    .PAIRS (PAIRS),
+    .DEPTH (QUEUE_DEPTH)
   ) u_pair_queue (
     .clk         (clk),
     .rst_n       (core_rst_n),
