@@ -2,7 +2,12 @@
 
 package cdp_model_pkg;
 
+  // Lane count, 16 for the sixteen-lane derivative
+`ifdef SARDOAL_CDP16
+  localparam int LANES = 16;
+`else
   localparam int LANES = 12;
+`endif
   localparam int PAIRS = LANES * (LANES - 1) / 2;
   localparam int BUFFERS = LANES / 2;
   localparam int FOV_WORDS = (PAIRS + 31) / 32;
@@ -246,6 +251,7 @@ package cdp_model_pkg;
     longint         trig_tag[RING];
     bit [LANES-1:0] trig_bits[RING];
     longint         last_word;
+    longint         last_expected;
     trigger_list    trig_list[LANES];
 
     // expected streams
@@ -342,6 +348,7 @@ package cdp_model_pkg;
         ring_valid[s] = '0;
       end
       last_word = -1;
+      last_expected = -1000;
       queue_load = 0;
       queue_load_prev = 0;
       envelope_backlog = 0;
@@ -570,6 +577,8 @@ package cdp_model_pkg;
         exp_single.push_back(word_singles[k]);
         singles_expected++;
       end
+      if (word_singles.size() > 0)
+        last_expected = a;
       // a pair shares its frame with others, so its place and cycle in the stream are free
       if (frame.pairs.size() > 1)
         for (int k = hist_pending.size() - offers; k < hist_pending.size(); k++)

@@ -2,12 +2,13 @@
 # Build and run the top-level testbench
 #
 # usage: tb/run_bench.sh [--four-state] [TEST ...]
-#   With no TEST every run below is made. A TEST such as chain+trim runs both tests in one simulation, as the
-#   sign-off's runs do. --four-state runs the same tests in the four-state simulator. BENCH_OUT moves the output.
+#   With no TEST every test of the design's bench runs on its own. A TEST such as chain+trim runs both tests in one
+#   simulation, as the sign-off's runs do. --four-state runs the same tests in the four-state simulator. BENCH_OUT
+#   moves the output, and DESIGN_JSON=design16.json builds the bench of the sixteen-lane derivative.
 set -u
 
 cd "$(dirname "$0")/.."
-tests_all="workload chain trim burst pair_burst overload multiple frame_burst disable reenable order resets registers histogram backpressure random"
+design=${DESIGN_JSON:-design.json}
 period_ns=7.35
 out=${BENCH_OUT:-build/bench}
 
@@ -16,31 +17,43 @@ tests=""
 for arg in "$@"; do
   case "$arg" in
     --four-state) four_state=1 ;;
-    -h|--help) sed -n '4,6p' "$0"; exit 0 ;;
+    -h|--help) sed -n '4,7p' "$0"; exit 0 ;;
     *) tests="$tests $arg" ;;
   esac
 done
-[ -n "$tests" ] || tests=$tests_all
-
-# collect the sources: design.json's RTL and bench, the kit's SRAM models and the clock-gate cell
+# collect the sources: the design's RTL, bench and defines, the kit's SRAM models and the clock-gate cell
 sram_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
-python3 - "$out/sources.f" "$sram_dir" <<'PY' || exit 2
+python3 - "$design" "$out/sources.f" "$sram_dir" "$out/tests" <<'PY' || exit 2
 import json, os, sys
-listing, sram = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+source, listing, sram, test_list = sys.argv[1:]
+design = json.load(open(source))
+bench = design["bench"]
 files = list(design["files"])
 for name in ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
              "RM_IHPSG13_1P_256x16_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
              "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]:
     files.append(os.path.join(sram, name))
 files.append("tb/cells/sg13g2_slgcp_1.sv")
-files += design["bench"]["files"]
+files += bench["files"]
 missing = [f for f in files if not os.path.isfile(f)]
 if missing:
     sys.exit("missing sources: " + " ".join(missing))
-open(listing, "w").write("\n".join(os.path.abspath(f) for f in files) + "\n")
+defines = bench.get("defines") or []
+if isinstance(defines, dict):
+    defines = [f"{name}={value}" for name, value in defines.items()]
+lines = [f"+define+{name}" for name in defines] + [os.path.abspath(f) for f in files]
+open(listing, "w").write("\n".join(lines) + "\n")
+
+# every test of the runs, in their order
+tests = []
+for entry in bench["plusargs"]:
+    for word in entry.split():
+        if word.startswith("+test="):
+            tests += [name for name in word[len("+test="):].split("+") if name not in tests]
+open(test_list, "w").write(" ".join(tests) + "\n")
 PY
+[ -n "$tests" ] || tests=$(cat "$out/tests")
 
 if [ "$four_state" = 1 ]; then
   exec "${FOUR_STATE_BENCH:?run it as make bench-four-state}" "$out/sources.f" $tests

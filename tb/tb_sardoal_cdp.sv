@@ -30,12 +30,19 @@ module tb_sardoal_cdp;
   logic [7:0]          scan_in;
   logic [7:0]          scan_out;
 
-  sige_sampler u_sampler (
+  sige_sampler #(
+    .LANES (LANES)
+  ) u_sampler (
     .clk      (clk),
     .smp_word (smp_word)
   );
 
+  // The sixteen-lane derivative is its own top, so the bench never sets the block's LANES itself.
+`ifdef SARDOAL_CDP16
+  sardoal_cdp16 dut (
+`else
   sardoal_cdp dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .smp_word     (smp_word),
@@ -68,6 +75,12 @@ module tb_sardoal_cdp;
   localparam bit [LANES-1:0] ALL_LANES = '1;
   localparam bit [LANES-1:0] BELOW_TOP = ALL_LANES >> 1;
   localparam int  ERROR_LIMIT = 20;
+
+  // Words in which every lane fires, inside the envelope: 7 at 12 lanes, 5 at 16
+  localparam int  FULL_WORDS = ENVELOPE_B / (LANES + BUFFERS - 1);
+
+  // Heavy words of the deep queue burst, all lanes in pairs, beside its 25 other counted events: 6 at 12 lanes, 4 at 16
+  localparam int  DEEP_WORDS = (ENVELOPE_B - 25) / (LANES + BUFFERS - 1);
 
   // Traffic kinds of the background generator
   localparam int TRAFFIC_OFF = 0;
@@ -540,7 +553,8 @@ module tb_sardoal_cdp;
       @(negedge clk);
       if (model.exp_single.size() == 0 && model.exp_frame.size() == 0 && model.open_frame == null && idle_cycles > 20)
         break;
-      if (idle_cycles > 400)
+      // Give up on missing records only once the last decided word has had time to reach the ports.
+      if (idle_cycles > 400 && now_word() > model.last_expected + 20)
         break;
     end
     wait_words(10);
@@ -778,17 +792,17 @@ module tb_sardoal_cdp;
 
   task automatic test_burst();
     longint a;
-    phase("all lanes for 7 words, no partners");
+    phase($sformatf("all lanes for %0d words, no partners", FULL_WORDS));
     setup_random_lanes('1, 0);
     set_ctrl(1'b0, 0);
     wait_words(20);
     settle_envelope();
     a = now_word() + 6;
-    for (longint w = a; w < a + 7; w++)
+    for (longint w = a; w < a + FULL_WORDS; w++)
       for (int lane = 0; lane < LANES; lane++)
         must_event(lane, 16 * w + random_range(1, 15), 1);
     drain();
-    expect_envelope("all lanes for 7 words");
+    expect_envelope($sformatf("all lanes for %0d words", FULL_WORDS));
     settle_envelope();
     phase("lanes 0 and 1 for 64 words");
     a = now_word() + 6;
@@ -817,16 +831,16 @@ module tb_sardoal_cdp;
     end
     drain();
     expect_envelope("the top lane pair for 64 words");
-    phase("all lanes for 7 words, lane pairs coincident, window 1");
+    phase($sformatf("all lanes for %0d words, lane pairs coincident, window 1", FULL_WORDS));
     set_ctrl(1'b0, 1);
     wait_words(20);
     settle_envelope();
     a = now_word() + 12;
-    for (longint w = a; w < a + 7; w++)
+    for (longint w = a; w < a + FULL_WORDS; w++)
       for (int lane = 0; lane < LANES; lane++)
         must_event(lane, 16 * w + 2 * (lane / 2), 1);
     drain();
-    expect_envelope("all lanes for 7 words with pairs");
+    expect_envelope($sformatf("all lanes for %0d words with pairs", FULL_WORDS));
     check_counters();
     if (model.singles_dropped != 0)
       report_error("records lost inside the envelope");
@@ -924,7 +938,7 @@ module tb_sardoal_cdp;
   endtask
 
   task automatic test_multiple();
-    int     spread_lanes[4] = '{0, 3, 7, 11};
+    int     spread_lanes[4];
     longint a;
     longint first_word;
     int     kept_before;
@@ -943,7 +957,13 @@ module tb_sardoal_cdp;
     all_lanes_at(16 * a + random_range(0, 15));
     drain();
 
-    phase("lanes 0, 3, 7 and 11 every fourth word, flag mode");
+    // Fire four lanes spread over the block, lanes 0, 5, 10 and 15 at 16 lanes.
+    if (LANES == 16)
+      spread_lanes = '{0, 5, 10, 15};
+    else
+      spread_lanes = '{0, 3, 7, 11};
+    phase($sformatf("lanes %0d, %0d, %0d and %0d every fourth word, flag mode", spread_lanes[0], spread_lanes[1],
+                    spread_lanes[2], spread_lanes[3]));
     set_ctrl(1'b1, 15);
     wait_words(20);
     for (int group = 0; group < 40; group++) begin
@@ -1382,10 +1402,17 @@ module tb_sardoal_cdp;
     apb_check(REG_WORD_COUNT);
 
     phase("unmapped addresses");
-    unmapped = '{12'h01C, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h070, 12'h07C, 12'h080, 12'h0C0, 12'h0FC, 12'h10C,
-                 12'h11C, 12'h1BC, 12'h1C0, 12'h1C4, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h5F0, 12'h7FC, 12'h02E,
-                 12'hE00, 12'hE04, 12'hFFC};
+    // At 16 lanes the mask, the lane settings, the counters and the histogram fill their ranges.
+    if (LANES == 16)
+      unmapped = '{12'h02C, 12'h030, 12'h038, 12'h03C, 12'h080, 12'h084, 12'h0C0, 12'h0FC, 12'h10C, 12'h11C, 12'h1BC,
+                   12'h1CC, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h5F0, 12'h7FC, 12'h02E, 12'h083};
+    else
+      unmapped = '{12'h01C, 12'h02C, 12'h030, 12'h038, 12'h03C, 12'h070, 12'h07C, 12'h080, 12'h0C0, 12'h0FC, 12'h10C,
+                   12'h11C, 12'h1BC, 12'h1C0, 12'h1C4, 12'h1FC, 12'h200, 12'h204, 12'h400, 12'h5F0, 12'h7FC, 12'h02E,
+                   12'hE00, 12'hE04, 12'hFFC};
     foreach (unmapped[n]) begin
+      if (model.mapped(unmapped[n]))
+        report_error($sformatf("bench: %03h is mapped", unmapped[n]));
       apb_write(unmapped[n], 32'hFFFF_FFFF);
       apb_check(unmapped[n]);
     end
@@ -1768,7 +1795,8 @@ module tb_sardoal_cdp;
   endtask
 
   task automatic test_trim();
-    int     trims[LANES] = '{15, 15, 1, 8, 15, 0, 8, 1, 15, 12, 3, 15};
+    int     trim_table[16] = '{15, 15, 1, 8, 15, 0, 8, 1, 15, 12, 3, 15, 1, 8, 12, 0};
+    int     trims[LANES];
     int     delays[LANES];
     int     late[6] = '{15, 14, 12, 9, 8, 5};
     int     early[4] = '{0, 1, 2, 6};
@@ -1777,8 +1805,10 @@ module tb_sardoal_cdp;
     int     lane;
     longint w;
 
-    for (int n = 0; n < LANES; n++)
+    for (int n = 0; n < LANES; n++) begin
+      trims[n] = trim_table[n];
       delays[n] = 0;
+    end
     setup_lanes('1, trims, delays);
     set_ctrl(1'b1, 15);
     wait_words(20);
@@ -2012,7 +2042,8 @@ module tb_sardoal_cdp;
     check_counters();
     check_no_loss("lanes 0 and 1");
 
-    phase("lanes 10 and 11 with delay 3 and trims, accepted pairs every word, window 3");
+    phase($sformatf("lanes %0d and %0d with delay 3 and trims, accepted pairs every word, window 3", TOP_LANE - 1,
+                    TOP_LANE));
     for (int lane = 0; lane < LANES; lane++) begin
       trims[lane] = random_range(0, 15);
       delays[lane] = 3;
@@ -2022,7 +2053,7 @@ module tb_sardoal_cdp;
     wait_words(20);
     pair_burst_case(TOP_LANE - 1, 3, 1'b0);
     check_counters();
-    check_no_loss("lanes 10 and 11");
+    check_no_loss($sformatf("lanes %0d and %0d", TOP_LANE - 1, TOP_LANE));
 
     phase("each buffer drains a backlog at one record a cycle, window 0");
     setup_random_lanes('1, 7);
@@ -2097,7 +2128,7 @@ module tb_sardoal_cdp;
   // sample 14 so that the next word may start at sample 0.
   task automatic heavy_word(longint w, int pairs);
     int lanes[$];
-    int width[6];
+    int width[BUFFERS];
     int spare;
     int start;
     int first;
@@ -2126,7 +2157,8 @@ module tb_sardoal_cdp;
 
   // A backlog of 39 pairs in 7 words, then 20 frames of one pair each that wait behind it, 127 counted events over
   // the words. The queue then holds 14 frames. Every lane owns pairs in the waiting frames, some with the partner
-  // in the next word.
+  // in the next word. At 16 lanes four heavy words of 8 pairs keep the burst inside the envelope, 117 counted events
+  // over the words.
   task automatic deep_queue_case(int burst);
     longint a;
     longint w;
@@ -2143,15 +2175,16 @@ module tb_sardoal_cdp;
     frames_before = model.frames_expected;
     pairs_before = model.pairs_expected;
     a = now_word() + 12;
-    phase($sformatf("deep queue %0d from word %0d: 3 pairs, 6 words of 6 pairs, 20 frames of one pair", burst, a));
+    phase($sformatf("deep queue %0d from word %0d: 3 pairs, %0d words of %0d pairs, 20 frames of one pair", burst, a,
+                    DEEP_WORDS, BUFFERS));
     heavy_word(a, 3);
-    for (w = a + 1; w < a + 7; w++)
+    for (w = a + 1; w < a + 1 + DEEP_WORDS; w++)
       heavy_word(w, BUFFERS);
-    planned_pairs = 3 + 6 * BUFFERS + 20;
+    planned_pairs = 3 + DEEP_WORDS * BUFFERS + 20;
 
     // one pair a word; a pair to the next word has its owner at sample 15 and its partner at sample 0
     owed = -1;
-    for (w = a + 7; w < a + 27; w++) begin
+    for (w = a + 1 + DEEP_WORDS; w < a + 21 + DEEP_WORDS; w++) begin
       owner = -1;
       while (owner < 0) begin
         foreach (order[n])
@@ -2198,10 +2231,11 @@ module tb_sardoal_cdp;
 
     drain();
     expect_envelope($sformatf("deep queue %0d", burst));
-    if (model.frames_expected - frames_before != 27 || model.pairs_expected - pairs_before != planned_pairs)
-      report_error($sformatf("bench: deep queue %0d gave %0d frames of %0d pairs, planned 27 of %0d", burst,
+    if (model.frames_expected - frames_before != 21 + DEEP_WORDS ||
+        model.pairs_expected - pairs_before != planned_pairs)
+      report_error($sformatf("bench: deep queue %0d gave %0d frames of %0d pairs, planned %0d of %0d", burst,
                              model.frames_expected - frames_before, model.pairs_expected - pairs_before,
-                             planned_pairs));
+                             21 + DEEP_WORDS, planned_pairs));
   endtask
 
   // Lane enable: a kept pin word and a level already high give no event
@@ -2302,6 +2336,242 @@ module tb_sardoal_cdp;
     check_counters();
   endtask
 
+  // R4 at every lane: all lanes up to the envelope's limit, with and without pairs
+
+  // Add one word of events that brings the envelope's backlog to exactly its limit: one lane in each buffer first,
+  // then the second lanes, each of which counts twice.
+  task automatic top_up_word(longint w, int first, int step);
+    int owed;
+    owed = ENVELOPE_B - FULL_WORDS * (LANES + BUFFERS - 1) + 1;
+    for (int lane = 0; lane < LANES && owed > 0; lane += 2) begin
+      must_event(lane, 16 * w + first + step * (lane / 2), 1);
+      owed--;
+    end
+    for (int lane = 1; lane < LANES && owed > 1; lane += 2) begin
+      must_event(lane, 16 * w + first + step * (lane / 2), 1);
+      owed -= 2;
+    end
+    if (owed != 0)
+      report_error($sformatf("bench: the top-up word misses the envelope's limit by %0d", owed));
+  endtask
+
+  task automatic test_full_burst();
+    longint a;
+    int     frames_before;
+    model.allow_frame_drop = 1'b0;
+
+    phase($sformatf("all %0d lanes for %0d words and a top-up word, no partners", LANES, FULL_WORDS));
+    setup_random_lanes('1, 0);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    settle_envelope();
+    a = now_word() + 6;
+    for (longint w = a; w < a + FULL_WORDS; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        must_event(lane, 16 * w + random_range(1, 15), 1);
+    top_up_word(a + FULL_WORDS, 1, 1);
+    drain();
+    expect_envelope("all lanes at the limit");
+    if (model.envelope_peak != ENVELOPE_B)
+      report_error($sformatf("bench: burst reached %0d, not the envelope's limit", model.envelope_peak));
+    check_counters();
+    check_no_loss("all lanes at the limit");
+
+    for (int mode = 0; mode < 2; mode++) begin
+      phase($sformatf("%s mode, window 1: both lanes of every buffer coincident, %0d words and a top-up word",
+                      mode ? "flag" : "reject", FULL_WORDS));
+      set_ctrl(mode[0], 1);
+      wait_words(20);
+      settle_envelope();
+      frames_before = model.frames_expected;
+      a = now_word() + 12;
+      for (longint w = a; w < a + FULL_WORDS; w++)
+        for (int lane = 0; lane < LANES; lane++)
+          must_event(lane, 16 * w + 2 * (lane / 2), 1);
+      top_up_word(a + FULL_WORDS, 0, 2);
+      drain();
+      expect_envelope("pairs at the limit");
+      if (model.envelope_peak != ENVELOPE_B)
+        report_error($sformatf("bench: burst reached %0d, not the envelope's limit", model.envelope_peak));
+      if (model.frames_expected - frames_before != FULL_WORDS + 1)
+        report_error($sformatf("bench: %0d frames, planned %0d", model.frames_expected - frames_before,
+                               FULL_WORDS + 1));
+      check_counters();
+      check_no_loss("pairs at the limit");
+    end
+  endtask
+
+  // R6 at every lane: a multiple of all lanes in flag mode arrives complete
+
+  // Fire every lane in word a, at one time or spread over the word, hold coinc_ready at ready_pct for hold words,
+  // then drain and count the frame's records.
+  task automatic whole_multiple(longint a, bit spread, int ready_pct, int hold, string what);
+    int pairs_before;
+    int dropped_before;
+    pairs_before = model.pairs_delivered;
+    dropped_before = model.frames_dropped;
+    if (spread)
+      for (int lane = 0; lane < LANES; lane++)
+        must_event(lane, 16 * a + random_range(1, 15), 1);
+    else
+      all_lanes_at(16 * a + random_range(0, 15));
+    if (hold > 0) begin
+      coinc_ready_pct = ready_pct;
+      wait_words(hold);
+      coinc_ready_pct = 100;
+    end
+    drain();
+    phase($sformatf("%s: %0d records of word %0d", what, model.pairs_delivered - pairs_before, a));
+    if (!model.kept_word.exists(a) || model.pairs_delivered - pairs_before != PAIRS ||
+        model.frames_dropped != dropped_before)
+      report_error($sformatf("%s: %0d of %0d records, %0d frames dropped", what, model.pairs_delivered - pairs_before,
+                             PAIRS, model.frames_dropped - dropped_before));
+  endtask
+
+  task automatic test_full_multiple();
+    for (int round = 0; round < 3; round++) begin
+      setup_random_lanes('1, 7);
+      set_ctrl(1'b1, 15);
+      wait_words(20);
+      whole_multiple(now_word() + 12, 1'b0, 100, 0, $sformatf("%0d-fold multiple at one time", LANES));
+      whole_multiple(now_word() + 12, 1'b1, 100, 0, $sformatf("%0d-fold multiple over one word", LANES));
+    end
+    whole_multiple(now_word() + 12, 1'b1, 0, 300, "multiple with coinc_ready low for 300 cycles");
+    whole_multiple(now_word() + 12, 1'b1, 40, 600, "multiple with coinc_ready random");
+    check_counters();
+    check_no_loss("whole multiples");
+  endtask
+
+  // Histogram lanes 8 and up, in the second bank
+
+  task automatic test_upper_bank();
+    int     offsets[5] = '{-14, -7, 0, 7, 14};
+    int     offset;
+    longint a;
+
+    phase("clear the bins");
+    for (int lane = 0; lane < LANES; lane++)
+      clear_bins(lane);
+    setup_random_lanes('1, 7);
+
+    phase("reference lane 1, isolated pairs with every lane from 8 up");
+    set_ctrl(1'b0, 15, 1'b1, 1);
+    wait_words(20);
+    for (int lane = 8; lane < LANES; lane++)
+      foreach (offsets[k]) begin
+        a = now_word() + 12;
+        hist_pair(1, lane, a, random_range(0, 15), offsets[k]);
+        wait_words(4);
+      end
+    wait_words(20);
+
+    phase($sformatf("reference lane %0d, each bin address in both banks in turn", TOP_LANE));
+    set_ctrl(1'b1, 15, 1'b1, TOP_LANE);
+    wait_words(20);
+    for (int lane = 0; lane + 8 < TOP_LANE; lane++) begin
+      offset = random_range(-14, 14);
+      a = now_word() + 12;
+      hist_pair(TOP_LANE, lane, a, random_range(0, 15), offset);
+      wait_words(4);
+      a = now_word() + 12;
+      hist_pair(TOP_LANE, lane + 8, a, random_range(0, 15), offset);
+      wait_words(4);
+    end
+
+    phase("the same two words apart");
+    for (int lane = 0; lane + 8 < TOP_LANE; lane++) begin
+      offset = random_range(-14, 14);
+      a = now_word() + 12;
+      hist_pair(TOP_LANE, lane, a, 8, offset / 2);
+      hist_pair(TOP_LANE, lane + 8, a + 2, 8, offset / 2);
+      wait_words(6);
+    end
+    drain();
+    check_counters();
+    for (int lane = 0; lane < LANES; lane++)
+      check_bins(lane);
+    balance_histogram();
+  endtask
+
+  // R14 at 16 lanes: the deepest frame queue inside the envelope
+
+  // Frames of the deepest reject-mode queue that the frame queue search (tests/pair_path/deepest_search.py) finds with
+  // 16 events a word, a second event in a buffer counted beyond eight and a pair weight of 23/6: 26 frames, 16 of them
+  // waiting at once, 128 counted events over the words. Every pair lies on one of eight lane pairs (2b, 2b + 9 mod 16),
+  // the only pairs that the field of view leaves open, and the lanes of each word keep the counted events at that
+  // limit. A pair of one word has both events at sample 7. A pair to the next word has its owner, given here, at
+  // sample 15 and the owner's partner at sample 0 of the next word, so window 2 pairs them and nothing else.
+  localparam int DEEPEST_WORDS = 26;
+  localparam bit [15:0] DEEPEST_SAME [DEEPEST_WORDS] = '{
+    16'h0201, 16'h0201, 16'h0201, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h8040, 16'h0000, 16'h0804, 16'h0000, 16'h0804,
+    16'h0000, 16'h0804, 16'h0000, 16'h0000};
+  localparam bit [15:0] DEEPEST_OWNERS [DEEPEST_WORDS] = '{
+    16'h5454, 16'h0000, 16'h5456, 16'h0001, 16'h5555, 16'h0001, 16'h5555, 16'h0005, 16'h5455, 16'h0001, 16'h5455,
+    16'h0001, 16'h0455, 16'h0001, 16'h0015, 16'h0001, 16'h0015, 16'h0000, 16'h0001, 16'h0000, 16'h0001, 16'h0000,
+    16'h0001, 16'h0000, 16'h0001, 16'h0001};
+
+  function automatic int deepest_mate(int lane);
+    return (lane % 2 == 0) ? (lane + 9) % 16 : (lane + 7) % 16;
+  endfunction
+
+  task automatic test_deepest();
+    bit [PAIRS-1:0] open_pairs;
+    int             frames_before;
+    int             pairs_before;
+    int             dropped_before;
+    int             planned;
+    longint         a;
+    if (LANES != 16) begin
+      report_error($sformatf("bench: the deepest case is laid out for 16 lanes, not %0d", LANES));
+      return;
+    end
+
+    phase("reject mode, window 2, the field of view open on eight lane pairs");
+    setup_plain_lanes('1);
+    open_pairs = '0;
+    for (int lane = 0; lane < LANES; lane += 2)
+      open_pairs[pair_index(lane, deepest_mate(lane))] = 1'b1;
+    for (int f = 0; f < FOV_WORDS; f++)
+      apb_write(REG_FOV0 + 12'(4 * f), 32'(open_pairs >> (32 * f)));
+    set_ctrl(1'b0, 2);
+    wait_words(20);
+    settle_envelope();
+    model.allow_frame_drop = 1'b0;
+
+    phase($sformatf("%0d frames at the envelope's limit, 16 of them waiting at once", DEEPEST_WORDS));
+    frames_before = model.frames_expected;
+    pairs_before = model.pairs_expected;
+    dropped_before = model.frames_dropped;
+    planned = 0;
+    a = now_word() + 12;
+    for (int w = 0; w < DEEPEST_WORDS; w++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (DEEPEST_SAME[w][lane]) begin
+          must_event(lane, 16 * (a + w) + 7, 1);
+          if (lane < deepest_mate(lane))
+            planned++;
+        end
+        if (DEEPEST_OWNERS[w][lane]) begin
+          must_event(lane, 16 * (a + w) + 15, 1);
+          must_event(deepest_mate(lane), 16 * (a + w + 1), 1);
+          planned++;
+        end
+      end
+    drain();
+    expect_envelope("deepest queue");
+    if (model.envelope_peak != ENVELOPE_B)
+      report_error($sformatf("bench: the deepest case reached %0d, not the envelope's limit", model.envelope_peak));
+    if (model.frames_expected - frames_before != DEEPEST_WORDS || model.pairs_expected - pairs_before != planned)
+      report_error($sformatf("bench: the deepest case gave %0d frames of %0d pairs, planned %0d of %0d",
+                             model.frames_expected - frames_before, model.pairs_expected - pairs_before,
+                             DEEPEST_WORDS, planned));
+    phase($sformatf("%0d frames of %0d pairs, %0d dropped", model.frames_expected - frames_before, planned,
+                    model.frames_dropped - dropped_before));
+    check_counters();
+    check_no_loss("deepest queue");
+  endtask
+
   // Run selection
 
   task automatic run_test(string name);
@@ -2329,6 +2599,10 @@ module tb_sardoal_cdp;
       "histogram":    test_histogram();
       "backpressure": test_backpressure();
       "random":       test_random();
+      "full_burst":    test_full_burst();
+      "full_multiple": test_full_multiple();
+      "upper_bank":    test_upper_bank();
+      "deepest":       test_deepest();
       default:        report_error($sformatf("unknown test %s", name));
     endcase
     test_name = saved;
@@ -2414,7 +2688,11 @@ module tb_sardoal_cdp;
     join_none
 
     // both resets start every run
-    #5;
+    // Pulse them before the first clock edge too, so that a four-state simulation meets no unknown register there.
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #4;
     reset_both();
     phase("both resets released");
 

@@ -15,6 +15,8 @@ module sige_sampler #(
 
   // run the word clock
   initial begin
+    if (LANES != cdp_model_pkg::LANES)
+      cdp_model_pkg::report_error($sformatf("sampler: %0d lanes, the model has %0d", LANES, cdp_model_pkg::LANES));
     period_ns = 7.35;
     void'($value$plusargs("period_ns=%f", period_ns));
     cdp_model_pkg::sampler_sample_ns = period_ns / 16.0;
