@@ -195,7 +195,7 @@ DRT_SCRIPTS := $(addprefix $(ROOT)/flow/,post_detail_route.tcl)
 FINAL_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl route_report.tcl clock_report.tcl)
 HANDOFF := $(B)/results
 
-.PHONY: cts groute route final gds results handoff signoff hold-share word-delays scan-shift handoff-views insertion-delay eco-handoff
+.PHONY: signoff16 congestion-map cts groute route final gds results handoff signoff hold-share word-delays scan-shift handoff-views insertion-delay eco-handoff
 
 # Clock tree, then repair against the propagated clocks
 cts: place
@@ -208,6 +208,16 @@ groute: cts
 	@$(STAGE) $(STAMPS)/grt.sha \
 	  "$(ORFS) do-5_1_grt > $(B)/run_grt.log 2>&1; status=\$$?; cat $(B)/grt_summary.txt; exit \$$status" \
 	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) $(GRT_SCRIPTS)
+
+# Global-route demand over capacity by gcell, as a picture and a table by region
+congestion-map: groute
+	@$(STAGE) $(STAMPS)/congestion.sha \
+	  "CDP_OUT=$(B)/route_segments.txt $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_segments.tcl RUN_LOG_NAME_STEM=segments \
+	   > $(B)/route_segments.log 2>&1 && \
+	   python3 $(ROOT)/scripts/congestion_map.py --segments $(B)/route_segments.txt --picture $(B)/congestion.png \
+	     --side \$$(sed -nE 's/^export CDP_SIDE \?= ([0-9.]+)/\1/p' $(CONFIG)) > $(B)/congestion.txt && cat $(B)/congestion.txt" \
+	  $(RESULTS)/5_1_grt.odb $(CONFIG) $(ROOT)/flow/route_segments.tcl $(ROOT)/flow/pre_global_route.tcl \
+	  $(ROOT)/flow/routing_layers.tcl $(ROOT)/scripts/congestion_map.py
 
 # Detailed route with antenna repair, then fill cells
 route: groute
@@ -397,6 +407,18 @@ signoff: results
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory interface-check || status=1; \
 	$(MAKE) --no-print-directory eco-interface-check || status=1; \
+	exit $$status
+
+# Sixteen-lane derivative
+# Its layout, views, sign-off run and own checks, each run whatever the others give. The twelve-lane
+# steppings stay with make signoff.
+signoff16:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=sardoal_cdp16 results || status=1; \
+	signoff run signoff/sardoal_cdp16.toml --out build/signoff16 $(SIGNOFF_FLAGS) || status=1; \
+	for target in handoff interface-check hold-share word-delays scan-shift check-floorplan congestion-map; do \
+	  $(MAKE) --no-print-directory LEVEL=sardoal_cdp16 $$target || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views of a revision

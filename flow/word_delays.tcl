@@ -1,7 +1,7 @@
 # Delay cells on the sampler words
 
 set word_hold_target 0.15
-set word_max_rounds 8
+set word_max_rounds 12
 # Delay cells with their delay at the fast corner at a light load, from the kit's tables
 set word_delay_cells {
   sg13g2_dlygate4sd3_1 0.25
@@ -35,19 +35,31 @@ foreach bterm [$block getBTerms] {
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     error "word delays: $name enters [[$buffer getMaster] getName] [$buffer getName], not a buffer"
   }
+  # Follow any buffers or inverter pairs that the setup repair put between the port buffer and the register
   set inner [[$buffer findITerm X] getNet]
-  set loads [$inner getITerms]
-  set registers {}
-  foreach iterm $loads {
-    if {[$iterm isOutputSignal]} continue
-    lappend registers $iterm
+  set inversions 0
+  for {set hops 0} {$hops < 6} {incr hops} {
+    set registers {}
+    foreach iterm [$inner getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend registers $iterm
+    }
+    if {[llength $registers] != 1} {
+      error "word delays: $name drives [llength $registers] pins behind its buffer, not one pin register"
+    }
+    set iterm [lindex $registers 0]
+    set register [$iterm getInst]
+    set master [[$register getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set inner [[$register findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inner [[$register findITerm Y] getNet]
+      incr inversions
+    } else {
+      break
+    }
   }
-  if {[llength $registers] != 1} {
-    error "word delays: $name drives [llength $registers] pins behind its buffer, not one pin register"
-  }
-  set iterm [lindex $registers 0]
-  set register [$iterm getInst]
-  if {[[$iterm getMTerm] getName] ne "D" || ![string match *pin_q* [$register getName]]} {
+  if {[[$iterm getMTerm] getName] ne "D" || ![string match *pin_q* [$register getName]] || $inversions % 2} {
     error "word delays: $name reaches [$register getName]/[[$iterm getMTerm] getName], not a pin register's D"
   }
   dict set word_pins $bit [list [$register getName] [$register getLocation] [$register getOrient]]

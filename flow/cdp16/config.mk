@@ -31,14 +31,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Outline
 # The side is the largest of three sizes. Cells with scan (the synthesis area plus the scan
-# twins' growth, 1.26 mm2 at 16 lanes) and the twelve macros (1.01 mm2) fill 53% of the L core
-# at 2,413 um. The north-west arm's lane band and stack of four dual-port macros need 2,056 um,
+# twins' growth, 1.30 mm2 at 16 lanes) and the twelve macros (1.01 mm2) fill 53% of the L core
+# at 2,436 um. The north-west arm's lane band and stack of four dual-port macros need 2,056 um,
 # and the bend's corridor, coincidence stack and mouth 1,989 um. flow/size_outline.py prints
-# all three after each synthesis. The side is then rounded up to 2,419.2 um, so that the notch's
-# edges lie on lines of the global router's 7.2 um grid and on both track grids: at 2,413 um
-# the gcell at the notch's inner corner was half obstruction, and its vertical edge carried the
-# clk net one track over. Every place below follows from this value.
-export CDP_SIDE ?= 2419.2
+# all three after each synthesis. The side is then rounded up to 2,448 um, so that the notch's
+# edges lie on lines of the global router's 7.2 um grid: with the notch's inner corner inside a
+# gcell, that gcell was half obstruction, and its vertical edge carried clk one track over.
+# Every place below follows from this value.
+export CDP_SIDE ?= 2448
 export CDP_MARGIN_X = 10.08
 export CDP_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(CDP_SIDE) $(CDP_SIDE)
