@@ -9,6 +9,7 @@ import time
 LANE_BITS = 16
 WORD_PIN = re.compile(r"^smp_word\[(\d+)\]$")
 PASS_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_MASTER = "sg13g2_inv_"
 DIODE_MASTER = "sg13g2_antenna"
 DELAY_NAME = "hold_word"
 REGISTER_NAME = "pin_q"
@@ -157,13 +158,18 @@ def trace(pin, ports, nets, terminals, components):
             return cells, None, f"loops back to {instance}", diodes
         master = components[instance][0]
         if load_pin == "D" and REGISTER_NAME in instance:
+            # The setup repair may rebuffer a word with inverter pairs, never with one inverter
+            inverted = sum(components[cell][0].startswith(INVERTER_MASTER) for cell in cells)
+            if inverted % 2:
+                return cells, None, f"reaches {instance} through {inverted} inverters", diodes
             return cells, instance, None, diodes
-        if not master.startswith(PASS_MASTERS):
+        inverter = master.startswith(INVERTER_MASTER)
+        if not master.startswith(PASS_MASTERS) and not inverter:
             return cells, None, f"ends at {instance}/{load_pin} ({master}), not a pin register's D", diodes
         if load_pin != "A":
             return cells, None, f"enters {instance} ({master}) on pin {load_pin}", diodes
         cells.append(instance)
-        source = (instance, "X")
+        source = (instance, "Y" if inverter else "X")
         if source not in terminals:
             return cells, None, f"{instance}/X is unconnected", diodes
         net = terminals[source]
