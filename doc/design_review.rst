@@ -203,3 +203,45 @@ fixes it inside the block.
        check (``make interface-check``), which times the sampler view against each stepping's timing view at three
        corners, passes on release 1.3 and fails on release 1.1's block view (run 15).
      - yes
+
+The plan's section on the sixteen-lane derivative ``sardoal_cdp16`` was reviewed in the same way. Its findings cover the
+derivative's size, the pin registers' hold and the twelve-lane netlist that the derivative must leave as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Exists
+   * - R17
+     - medium
+     - The derivative's size was put at about 65,000 cells counted with buffers, clock and hold cells, while sign-off's
+       size check counts logic cells alone. The specification's 31,000 would fail a derivative of the specified
+       function, whose trial synthesis holds 43,741 logic cells.
+     - The planned size is about 60,000 logic cells, and the limits lock the ceiling at 120,000.
+     - The derivative's trial synthesis with scan (run 16: 63,419 logic cells, 67,668 cells) and sign-off's size check on the
+       derivative (run 16).
+     - yes
+   * - R18
+     - high
+     - A shorter clock branch to the 256 pin registers in place of delay cells puts every pin register about 0.5 ns off
+       the mean clock arrival, and sign-off holds registers on port paths within 300 ps of it.
+     - The pin registers keep the tree's mean arrival, with delay cells beside them at 60 ps of hold uncertainty.
+     - Sign-off's clocks group on the derivative, ``make LEVEL=sardoal_cdp16 word-delays`` and ``hold-share`` (run 16:
+       1,645 delay cells on 256 bits, 5 to 8 a bit, hold cells 4.16% of cell area).
+     - yes
+   * - R19
+     - high
+     - A sixteen-lane change that leaves the twelve-lane netlist equivalent but not identical rebuilds a different routed
+       base, so the ECO script's edits, the record and the production stepping's frozen checks no longer hold.
+     - The twelve-lane synthesized netlist stays identical to release 1.2's, file for file, and CI compares it. The
+       derivative's one RTL change, the frame queue's depth taken from ``LANES`` (17 slots at 16 lanes, after the
+       testbench's ``deepest`` run dropped a frame with 15), leaves it identical.
+     - ``make released-netlist`` in CI, which also fails on a copy with one cell renamed and passes after the queue
+       change, and ``make signoff`` reproducing both twelve-lane records (run 15, before that change; the twelve-lane
+       layout rebuilt after it gave the same DEF).
+     - yes

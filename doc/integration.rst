@@ -462,3 +462,35 @@ Test
 
 Eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``pclk``, at 40 ns. Hold ``scan_en`` and ``test_mode``
 at 0 in functional operation. In capture mode every clock gate is open and the resets come straight from the ports.
+
+Sixteen-lane derivative
+-----------------------
+
+``sardoal_cdp16`` has the ports of ``sardoal_cdp`` with ``smp_word[255:0]`` and ``trig_vec[15:0]``, and the same pin
+sides and orders for 16 lanes: lanes 0 to 7 on the notch's east edge, south to north, lanes 8 to 15 on its north
+edge, east to west, 128 word pins on each edge. Its square has a side ``S`` of 2,448 um. ``make LEVEL=sardoal_cdp16
+handoff`` writes its views into ``build/cdp16/handoff/base/`` under the names ``sardoal_cdp16.*``, in the same forms as
+above, and its sampler view is ``views/sige_sampler16/``. These views come from a first pass, and are meant for floor
+planning and for timing the interface, not for tape-out.
+
+The interface check on the views of run 16 passed at three corners with 60 ps of hold uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack (ns), worst bit
+     - Setup slack (ns), worst bit
+   * - ``slow_1p08V_125C``
+     - +2.122, ``smp_word[255]``
+     - +0.578, ``smp_word[34]``
+   * - ``typ_1p20V_25C``
+     - +1.328, ``smp_word[255]``
+     - +2.761, ``smp_word[34]``
+   * - ``fast_1p32V_m40C``
+     - +0.853, ``smp_word[255]``
+     - +4.116, ``smp_word[34]``
+
+The registers clock 1.682 to 1.931 ns after the ``clk`` pin at slow (0.753 to 0.899 ns at fast), and the worst word
+bit has a setup time of 3.402 ns at the pin at slow. A word must then arrive within 3.73 ns of the clock edge, and the
+sampler's latest launch, 3.15 ns with its derate, leaves the 0.578 ns above.

@@ -148,3 +148,12 @@ Runs
      - as run 13
      - 0 in sign-off; full deck 1,669 markers, none in the block
      - as run 13
+   * - `r16 <r16_derivative.rst>`_
+     - 4bc3297 (sixteen-lane derivative)
+     - first full pass of ``sardoal_cdp16`` at 2,448 um: routed, GDS, views, sign-off 29 passed, record missing
+     - +0.629
+     - 0
+     - +0.087 (60 ps); words +0.853 fast at the interface
+     - 1 edge, 1 track, after the repairs
+     - 0
+     - 2,556,151 (1,543,403 cells, 1,012,748 macros)

@@ -4,7 +4,8 @@ Sardoal-CDP is the coincidence processor of a time-of-flight PET readout chip, i
 beside the block hands over one 16-sample word per lane and cycle. The block finds the first rising edge in each lane
 word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a programmable window, validates the pairs,
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
-level, `sardoal_cdp`, of about 46,000 cells, shaped as an L around the sampler.
+level, `sardoal_cdp`, of about 46,000 cells, shaped as an L around the sampler. A sixteen-lane derivative,
+`sardoal_cdp16`, has had its first full pass.
 
 The block comes in two steppings. The first stepping is laid out from the frozen RTL. The production
 stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
@@ -77,6 +78,32 @@ Open items:
   off-grid Metal1 pin shapes and two M2.c1 markers, all inside the kit's SRAMs (run 15). On the production stepping's GDS the same deck was still running when this release was tagged.
 - The IR drop is static, fed at every TopMetal1 pin.
 
+## Sixteen-lane derivative
+
+`sardoal_cdp16` wraps the block at `LANES` = 16 with the same port names (`smp_word[255:0]`, `trig_vec[15:0]`) and
+takes all 16 sampler channels: 120 lane pairs and twelve SRAMs. It is a level of its own, with its design description
+`design16.json`, constraints `constraints/sardoal_cdp16.sdc` (the twelve-lane file with 60 ps hold uncertainty and
+0.75 ns transition), layout settings `flow/cdp16/config.mk`, sampler view `views/sige_sampler16/` and sign-off
+configuration `signoff/sardoal_cdp16.toml`, which includes the specification's locked limits of the derivative. It
+has one stepping and no ECO revision. `make LEVEL=sardoal_cdp16 <target>` takes the layout stages, views and own checks
+to it in `build/cdp16/`, and `make signoff16` runs all of them with its sign-off.
+
+Its first full pass is run 16. The outline is frozen at a side of 2,448 um, die area 5,992,704 um2 (52.5%
+starting utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the router's grid), with
+the RTL, constraints and layout scripts of commit 4bc3297; that commit's files rebuild the routed layout bit for bit
+into an empty folder. The outline is not yet in the derivative's locked limits.
+
+The derivative is routed, with GDS, views and the interface check against `sige_sampler16` (hold +2.122 / +1.328 /
++0.853 ns, setup +0.578 / +2.761 / +4.116 ns at slow, typical, fast). Its sign-off run in every mode passed 29 checks,
+setup +0.629 ns, hold +0.087 ns at 60 ps, and failed only the record, for which it had no row (run 16).
+Open: one global-route edge one track over before detailed routing, beside the lower coincidence bank; a clock tree
+longer than at the previous side, whose cause was not found; eight surviving mutants at the bars (26 of 30, 16 of 20)
+not yet answered by tests; the full DRC deck not run on its GDS (run 16).
+
+The derivative's one RTL change sets the frame queue's depth from `LANES` (17 slots at 16 lanes, 15 at 12), after
+the sixteen-lane testbench's `deepest` run dropped a frame inside the envelope with 15. The twelve-lane synthesized
+netlist stays identical to release 1.2's, which `make released-netlist` checks in CI (design review R19).
+
 ## Building
 
 | Command | What it does |
@@ -88,6 +115,8 @@ Open items:
 | `make eco` | The production stepping by ECO on the routed first stepping, into `build/flow/eco/results/` |
 | `make eco-handoff` | The production stepping's hand-off views into `build/flow/handoff/eco/` |
 | `make signoff` | Both steppings to GDS and their views, the sign-off run of each configuration, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff16` | The sixteen-lane derivative to GDS, its sign-off run, views, interface check and own checks (`make LEVEL=sardoal_cdp16 <target>` runs one of them) |
+| `make congestion-map` | The global route's demand over capacity by gcell, as `build/flow/congestion.png` and a table by region |
 | `make interface-check` | The sampler view joined with the first stepping's timing views at three corners, and the same check failing with the sampler's early launch 2 ns earlier (`make eco-interface-check` for the production stepping) |
 | `make eco-checks` | The ECO's equivalence proof, scan shift, instance count and moves, hold-buffer share and delay cells on the sampler words, each with its bad input but for scan shift and the delay cells, whose bad inputs run on the first stepping |
 | `make drc-extra` | The kit's full DRC deck, extra rules and density included, on both GDS files (over an hour each), and its bad case |
@@ -117,11 +146,12 @@ kit, and the team's synthesis, layout, simulation and equivalence tools, which a
 | `tb/` | Top-level testbench, reference model, clock-gate cell model |
 | `tests/` | Merger and pair path unit benches, mutant proofs, four-state check, scan shift bench, bad inputs of the project's own checks |
 | `views/sige_sampler/` | Sampler black-box view: LEF, minimum and maximum Liberty at each corner, behavioural model, and their generator |
+| `views/sige_sampler16/` | The sixteen-lane sampler's LEF and Liberty views, from the same generator |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `eco/` | The production stepping: its constraints and the ECO script |
-| `flow/` | Flow settings and hooks: outline, pins, macros, grid, scan, clock tree, routing, hand-off views |
+| `flow/` | Flow settings and hooks: outline, pins, macros, grid, scan, clock tree, routing, hand-off views; `flow/cdp16/` the derivative's settings |
 | `tools/` | Everything that names the team's tools |
 | `scripts/` | Lint, the floorplan check, the ECO's own checks, the hand-off view scripts and the full DRC run |
-| `signoff/` | Locked limits, the sign-off configurations of both steppings, pending items |
+| `signoff/` | Locked limits, the sign-off configurations of both steppings and of the derivative, pending items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and run records |
