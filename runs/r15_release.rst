@@ -92,7 +92,7 @@ earlier) failed:
      - +0.575 / +4.603
      - -0.203
 
-The last column is the bad input of the issue it was written for: release 1.1's block view (tag ``v1.1`` rebuilt
+The last column is the check's bad input from an earlier release: release 1.1's block view (tag ``v1.1`` rebuilt
 from a clean checkout with ``make handoff``) against the regenerated sampler view. The check failed on all 192 bits
 at every corner, by the 0.410, 0.193 and 0.148 ns that design review R16 found plus the 40 ps uncertainty and the
 early derate on the launch:
@@ -137,8 +137,20 @@ took 9,493 s:
      - Inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6, as in releases 1.0 to 1.2
 
 No marker lies in the block's own drawing.
-On the production stepping's GDS the same deck was still running when release 1.3 was tagged, and its result is
-added here when it ends.
+On the production stepping's GDS the deck ran after the release was tagged, with the kit's runner in one part and
+the extra-rule table in four, and took 7,842 s:
+
+.. code-block:: text
+
+   drc extra: 5 reports read, 7835 s in all
+   drc extra: M2.c1 2
+   drc extra: metal1_pin_Offgrid 16
+   drc extra: 149 markers, 137 distinct with the variants of a cell folded into it
+
+It found the same 131 density markers and the same two M2.c1 markers in RM_IHPSG13_2P_ROWDEC6. Its off-grid Metal1
+pin markers lie in the kit's cell RM_IHPSG13_1P_BLDRV of the single-port SRAMs, 16 items and 4 distinct shapes,
+where the first stepping's run, with the runner in two parts, listed them once for each placement (1,536). Both lie
+inside the kit's SRAMs; the two lists were not compared shape by shape. No marker lies in the block's own drawing.
 
 Release
 -------

@@ -155,6 +155,15 @@ record, for which the derivative had no row yet:
    figures: ... synth_cells=67656 die_area_um2=5.9927e+06 cell_area_um2=1.5436e+06 power_mw=76.232 period_ns=7.35
             setup_slack_ns=0.62916 hold_slack_ns=0.087072 ...
 
+A second run on the same layout with ``--record`` (own ``--out``, 36 minutes) wrote the derivative's rows into
+``runs/signoff.csv`` and passed every check; the twelve-lane rows are unchanged:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1983 s
+   PASS  drc          3 of 3 items passed, 2104 s
+   SIGNOFF PASS sardoal_cdp16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 

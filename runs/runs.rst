@@ -150,7 +150,7 @@ Runs
      - as run 13
    * - `r16 <r16_derivative.rst>`_
      - 4bc3297 (sixteen-lane derivative)
-     - first full pass of ``sardoal_cdp16`` at 2,448 um: routed, GDS, views, sign-off 29 passed, record missing
+     - first full pass of ``sardoal_cdp16`` at 2,448 um: routed, GDS, views; sign-off 29 passed without a record, then SIGNOFF PASS with ``--record``
      - +0.629
      - 0
      - +0.087 (60 ps); words +0.853 fast at the interface

@@ -34,7 +34,7 @@ Each figure names the run record under [runs/](runs/runs.rst) that made it, and 
 | Global route | no overflow before detailed routing | no overflow, in the router's first route and after every repair | the ECO's incremental route | r13 |
 | Scan | eight chains, each in one clock domain, full scan | 7 chains of 1,307 to 1,308 flip-flops and one of 82 shift clean (`make scan-shift`) | shift clean (`make eco-scan-shift`) | r13 |
 | DRC, LVS, antennas, routing | clean | clean (sign-off deck, without the kit's extra rules) | clean (same) | r13 |
-| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 1,669 markers, none in the block's drawing: 131 density (the block has no fill, the chip fills), 1,536 off-grid Metal1 pin shapes of the kit's single-port SRAMs, 2 M2.c1 inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6 | the same deck was still running when release 1.3 was tagged | r15 |
+| DRC, kit's full deck with extra rules and density (outside sign-off) | clean | 1,669 markers, none in the block's drawing: 131 density (the block has no fill, the chip fills), 1,536 off-grid Metal1 pin shapes of the kit's single-port SRAMs, 2 M2.c1 inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6 | 149 items, none in the block's drawing: the same 131 density and 2 M2.c1 markers, and off-grid Metal1 pins listed inside the kit's SRAM cell RM_IHPSG13_1P_BLDRV (16 items) | r15 |
 | Static IR drop | 3% per rail | 0.126% on VDD, 0.153% on VSS, fed at the TopMetal1 pins | 0.126% on VDD, 0.153% on VSS | r13 |
 | Power on the workload | | 56.9 mW | 56.9 mW | r13 |
 | Single records a cycle, workload | at least 0.99 | 1.0000 | same RTL | r07 |
@@ -75,7 +75,8 @@ Open items:
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
 - The kit's full deck, every table with the extra rules, finds 1,669 markers on the first stepping's GDS and none in
   the block's own drawing: 131 density markers (the block carries no fill, so the chip's fill must add it), 1,536
-  off-grid Metal1 pin shapes and two M2.c1 markers, all inside the kit's SRAMs (run 15). On the production stepping's GDS the same deck was still running when this release was tagged.
+  off-grid Metal1 pin shapes and two M2.c1 markers, all inside the kit's SRAMs (run 15). On the production stepping's GDS, run after the tag, it finds the same density and M2.c1 markers, and the
+  off-grid pins listed inside the kit's SRAM cell RM_IHPSG13_1P_BLDRV (16 items), none in the block's drawing.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Sixteen-lane derivative
@@ -95,7 +96,9 @@ into an empty folder. The outline is not yet in the derivative's locked limits.
 
 The derivative is routed, with GDS, views and the interface check against `sige_sampler16` (hold +2.122 / +1.328 /
 +0.853 ns, setup +0.578 / +2.761 / +4.116 ns at slow, typical, fast). Its sign-off run in every mode passed 29 checks,
-setup +0.629 ns, hold +0.087 ns at 60 ps, and failed only the record, for which it had no row (run 16).
+setup +0.629 ns, hold +0.087 ns at 60 ps, and failed only the record, for which it had no row. A second run with
+`--record` on the same layout wrote that row into `runs/signoff.csv` and ended in SIGNOFF PASS for `sardoal_cdp16`
+(run 16). This is a first pass, not a release.
 Open: one global-route edge one track over before detailed routing, beside the lower coincidence bank; a clock tree
 longer than at the previous side, whose cause was not found; eight surviving mutants at the bars (26 of 30, 16 of 20)
 not yet answered by tests; the full DRC deck not run on its GDS (run 16).
