@@ -134,6 +134,9 @@ proc cdp_pair_stack {} {
   set height [expr {[$master getHeight] / double($::cdp_dbu)}]
   lassign $::cdp_core left low right high
   set x [cdp_snap_down [expr {$right - $::cdp_pair_mouth - $width}] 0.48]
+  if {[info exists ::env(CDP_PAIR_SIDE_ON_GRID)]} {
+    set x [cdp_side_edge_x $master $x west down]
+  }
   set upper [cdp_pin_edge_y $master [expr {$high - $height}] down down]
   set lower [cdp_pin_edge_y $master [expr {$upper - $::cdp_facing - $height}] down down]
   if {$x - $::cdp_half < $::cdp_facing} {

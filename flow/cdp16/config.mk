@@ -48,6 +48,9 @@ export CORE_AREA = $(CDP_MARGIN_X) $(CDP_MARGIN_Y) $(shell echo "$(CDP_SIDE) - $
 export FOOTPRINT_TCL = $(CDP_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(CDP_FLOW)/floorplan.tcl
+# The coincidence stack's west side goes on a gcell line too. Standing 1.92 um east of one, it left
+# the gcell column beside the lower bank a few tracks, and one vertical edge stayed a track over.
+export CDP_PAIR_SIDE_ON_GRID = 1
 export MAKE_TRACKS = $(CDP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CDP_FLOW)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
