@@ -161,14 +161,14 @@ heavy words, followed by frames of one pair each that wait behind it while it dr
 pairs counts 18 events, 17 beyond its one word, for four pairs of backlog at two records a cycle. Each one-pair frame
 that waits costs one more counted event and needs two pairs of backlog in front of it, so ``k`` waiting frames cost
 about 9.5 ``k`` counted events beyond their words, and ``k`` reaches 13.5 at ``B`` = 128. A search over bursts at the envelope's limit
-(``tests/pair_path/deepest_search.py``) found at most 14 waiting frames, and the queue has 15 slots, since the search
-gives a lower bound rather than a proof. At 16 lanes a run of the same search with the 16-lane limits found 16
-waiting frames, which 15 slots drop (the testbench's ``deepest`` run plays that burst), so the queue has 17 slots
-there. The search script itself still runs at 12 lanes only. The top sets the depth from ``LANES``, 15 at 12
-lanes and 17 above. In flag mode a chain of partners in one word gives up to 11 pairs from 12
-events with no lane owning two, and absorbing such bursts would need about 30 slots, so flag mode absorbs only bursts
-with fewer pairs. The queue takes about 13,000 cells, of which 3,400 are flip-flops, and is the reason the block grew
-from about 35,000 to 45,800 cells before the outline was locked.
+(``tests/pair_path/deepest_search.py`` with its defaults) found at most 14 waiting frames, and the queue has 15 slots,
+since the search gives a lower bound rather than a proof. With ``--lanes 16`` the same search takes 16 events a word
+over eight buffers, and it found 16 waiting frames, which 15 slots drop (the testbench's ``deepest`` run plays that
+burst), so the queue has 17 slots there. The top sets the depth from ``LANES``, 15 at 12 lanes and 17 above. In flag
+mode a chain of partners in one word gives up to 11 pairs from 12 events with no lane owning two, and absorbing such
+bursts would need about 30 slots, so flag mode absorbs only bursts with fewer pairs. The queue takes about 13,000
+cells, of which 3,400 are flip-flops, and is the reason the block grew from about 35,000 to 45,800 cells before the
+outline was locked.
 
 The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. It takes one or two records a
 cycle, and two records go to both banks at once. Writes take precedence over reads, so while the queue sends two
@@ -417,9 +417,9 @@ take 16 lanes and the bench instantiates ``sardoal_cdp16``. Without the define e
 At 16 lanes every lane can fire for 5 words inside the envelope, against 7 at 12 lanes, and the runs add four cases.
 ``full_burst`` drives all lanes up to the envelope's limit with and without pairs, ``full_multiple`` requires the 120
 pairs of a 16-fold multiple in flag mode to arrive complete, ``upper_bank`` bins pairs of lanes 8 to 15 in the second
-histogram bank, and ``deepest`` plays the deepest reject-mode frame queue that the search finds at 16 lanes, 16
-waiting frames at the envelope's limit, which the 17-slot queue keeps without a drop. You can run the first three at
-12 lanes as well.
+histogram bank, and ``deepest`` plays the deepest reject-mode frame queue that the search finds with ``--lanes 16``,
+16 waiting frames at the envelope's limit, which the 17-slot queue keeps without a drop. You can run the first three
+at 12 lanes as well.
 
 Provisions for the late change
 ------------------------------

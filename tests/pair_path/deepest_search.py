@@ -1,19 +1,31 @@
 #!/usr/bin/env python3
 # Deepest frame queue search
-# Usage: deepest_search.py [allowance] [words] [beam]. Prints each new deepest queue with its frames as
+# Usage: deepest_search.py [--lanes N] [allowance] [words] [beam]. Prints each new deepest queue with its frames as
 # (pairs in the word, pairs to the next word). The search keeps only the most promising states each word, so
 # its result is a lower bound on the deepest queue, not a proof.
-import sys
+import argparse
 
-allowance = int(sys.argv[1]) if len(sys.argv) > 1 else 128
-words = int(sys.argv[2]) if len(sys.argv) > 2 else 45
-beam = int(sys.argv[3]) if len(sys.argv) > 3 else 60000
-pair_weight = 4.25
+parser = argparse.ArgumentParser()
+parser.add_argument("--lanes", type=int, choices=(12, 14, 16), default=12)
+parser.add_argument("allowance", type=int, nargs="?", default=128)
+parser.add_argument("words", type=int, nargs="?", default=45)
+parser.add_argument("beam", type=int, nargs="?", default=60000)
+options = parser.parse_args()
+lanes = options.lanes
+buffers = lanes // 2
+allowance = options.allowance
+words = options.words
+beam = options.beam
 
 
 def counted(events):
-    # one buffer for each two lanes, so events beyond six a word share a buffer and count twice
-    return events + max(0, events - 6)
+    # one buffer for each two lanes, so in a word every event beyond the number of buffers shares one and counts twice
+    return events + max(0, events - buffers)
+
+
+# Weigh a waiting pair as a word with every lane in pairs does (Sardoal-CDP specification, Coincidence records): the
+# word's counted events beyond its own over the pairs of backlog it leaves at two drained a word, 17/4 at 12 lanes.
+pair_weight = (counted(lanes) - 1) / (buffers - 2)
 
 
 def drain(queue):
@@ -38,11 +50,11 @@ deepest = 0
 for word in range(words):
     reached = {}
     for (queue, owed), (excess, frames) in states.items():
-        for pairs in range(13):
+        for pairs in range(lanes + 1):
             for cross in range(pairs + 1):
                 same = pairs - cross
                 events = pairs + same + owed
-                if events > 12:
+                if events > lanes:
                     continue
                 run = max(excess, 0) + counted(events) - 1
                 if run > allowance:
