@@ -258,6 +258,7 @@ hold-share: results
 	@echo "hold share: the bad case fails as it must"
 
 # Delay cells on the sampler words beside their pin registers, and the same check failing with one cell moved 100 um
+# or swapped for an inverter
 # Five of the largest delay cells side by side span 21.6 um, so 40 um leaves the legalizer the neighbouring rows.
 word-delays: results
 	python3 scripts/check_word_delays.py --def $(HANDOFF)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -267,6 +268,11 @@ word-delays: results
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(B)/word_delay_far.log
 	grep -q 'FAIL.*too far' $(B)/word_delay_far.log
 	@echo "word delays: the moved cell fails as it must"
+	python3 tests/cases/apply_case.py tests/cases/word_delay_inverter.py $(HANDOFF)/6_final.def $(B)/word_delay_inverter.def
+	! python3 scripts/check_word_delays.py --def $(B)/word_delay_inverter.def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(B)/word_delay_inverter.log
+	grep -q 'FAIL.*through 1 inverters' $(B)/word_delay_inverter.log
+	@echo "word delays: the bit through one inverter fails as it must"
 
 # Scan shift through every chain of the routed netlist, and the same simulation failing with one chain cut
 scan-shift: results
