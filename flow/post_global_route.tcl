@@ -15,7 +15,7 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 # Repair hold again behind the new buffers
 repair_timing_helper -hold
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook_repair.rpt
 estimate_parasitics -global_routing
 
 # Buffer the scan ports last, so the repairs above see the same netlist as before
@@ -23,8 +23,23 @@ global_route -start_incremental
 source $::env(CDP_FLOW)/port_buffers.tcl
 global_connect
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook_ports.rpt
 estimate_parasitics -global_routing
+
+# Count the overflow that each route left
+# The router writes a congestion report only for a route that ends with overflow, one entry an edge,
+# and the stage clears the old ones first.
+foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power
+    congestion_post_hook_repair congestion_post_hook_ports} {
+  set path $::env(REPORTS_DIR)/$name.rpt
+  set edges 0
+  if {[file exists $path]} {
+    set handle [open $path]
+    set edges [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  puts "global route: $name, $edges gcell edges over"
+}
 
 # Summarize the repaired global route
 set report_stage grt
