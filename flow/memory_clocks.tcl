@@ -51,6 +51,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
+
+        # Stop below the clock port, whose net no cell drives
+        # A pin moved there hangs on the port's own wire: two record buffers at 16 lanes then read
+        # 0.604 ns of clock slew at sign-off against their 0.595 ns limit.
+        if {[llength [$net getBTerms]] > 0} break
         if {[llength [$net getITerms]] - 1 >= 8} continue
         $iterm disconnect
         $iterm connect $net
