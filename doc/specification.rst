@@ -414,12 +414,20 @@ the define ``SARDOAL_CDP16``, as the bench entry of ``design16.json`` does, the 
 take 16 lanes and the bench instantiates ``sardoal_cdp16``. Without the define everything stays at 12 lanes.
 ``DESIGN_JSON=design16.json tb/run_bench.sh`` builds and runs the sixteen-lane bench.
 
-At 16 lanes every lane can fire for 5 words inside the envelope, against 7 at 12 lanes, and the runs add four cases.
-``full_burst`` drives all lanes up to the envelope's limit with and without pairs, ``full_multiple`` requires the 120
-pairs of a 16-fold multiple in flag mode to arrive complete, ``upper_bank`` bins pairs of lanes 8 to 15 in the second
-histogram bank, and ``deepest`` plays the deepest reject-mode frame queue that the search finds with ``--lanes 16``,
-16 waiting frames at the envelope's limit, which the 17-slot queue keeps without a drop. You can run the first three
-at 12 lanes as well.
+At 16 lanes every lane can fire for 5 words inside the envelope, against 7 at 12 lanes, and the runs add eight cases.
+``full_burst`` drives all lanes up to the envelope's limit with and without pairs. ``full_multiple`` requires the 120
+pairs of a 16-fold multiple in flag mode to arrive complete, sends frames in full form whose pairs all lie on one
+lowest lane, and fills the coincidence buffer while ``coinc_ready`` is low. ``upper_bank`` bins pairs of lanes 8 to 15
+in the second histogram bank, and bins pairs of one address two words apart in either bank order and twice in each
+bank. ``deepest`` plays the deepest reject-mode frame queue that the search finds with ``--lanes 16``, 16 waiting frames
+at the envelope's limit, which the 17-slot queue keeps without a drop.
+
+The other four cases check rules that hold at either lane count. ``coinc_port`` requires the coincidence port to miss
+no more cycles than there are frames of two pairs while a backlog drains. ``reset_pulse`` pulses ``rst_n`` low for 1 to
+4 ns between two ``pclk`` edges while a write waits for the core, and requires ``pslverr`` and no effect of the write.
+``counter_reach`` takes every lane's ``EXTRA`` counter past bit 14. ``hist_shared`` requires a reference pair to be
+binned when it shares its cycle with a pair of other lanes, and reads bins while reference pairs come every word. You
+can run every case except ``deepest`` at 12 lanes as well.
 
 Provisions for the late change
 ------------------------------

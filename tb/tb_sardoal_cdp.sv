@@ -119,6 +119,7 @@ module tb_sardoal_cdp;
   int          apb_transfers;
   longint      deadline_ns;
   bit          finished;
+  realtime     clk_rise_ns;
 
   // Random numbers
 
@@ -195,6 +196,9 @@ module tb_sardoal_cdp;
     if (core_live && edge_count >= k0)
       model.step(edge_count - k0, smp_word);
   end
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
 
   function automatic longint now_word();
     return edge_count - k0;
@@ -2428,7 +2432,35 @@ module tb_sardoal_cdp;
                              PAIRS, model.frames_dropped - dropped_before));
   endtask
 
+  // A frame in full form whose pairs all lie in the row of one lowest lane: two pairs in word a, then one pair to
+  // word a + 1 (the lowest lane in word a) or from it (the lowest lane again in word a + 1) as the slot's last pick.
+  // The field of view opens that row only, so the partners do not pair with each other.
+  task automatic lowest_row_case(int low, bit from_next);
+    int     partners[$];
+    longint a;
+    for (int lane = low + 1; lane < LANES; lane++)
+      partners.push_back(lane);
+    shuffle_lanes(partners);
+    a = now_word() + 12;
+    if (from_next) begin
+      must_event(low, 16 * a + 4, 1);
+      must_event(partners[0], 16 * a + 3, 1);
+      must_event(partners[1], 16 * a + 5, 1);
+      must_event(partners[2], 16 * a + 14, 1);
+      must_event(low, 16 * (a + 1) + 1, 1);
+    end
+    else begin
+      must_event(low, 16 * a + 14, 1);
+      must_event(partners[0], 16 * a + 13, 1);
+      must_event(partners[1], 16 * a + 15, 1);
+      must_event(partners[2], 16 * (a + 1), 1);
+    end
+    wait_words(12);
+  endtask
+
   task automatic test_full_multiple();
+    bit [PAIRS-1:0] open_pairs;
+    longint         a;
     for (int round = 0; round < 3; round++) begin
       setup_random_lanes('1, 7);
       set_ctrl(1'b1, 15);
@@ -2440,6 +2472,44 @@ module tb_sardoal_cdp;
     whole_multiple(now_word() + 12, 1'b1, 40, 600, "multiple with coinc_ready random");
     check_counters();
     check_no_loss("whole multiples");
+
+    phase("frames in full form on the row of one lowest lane, window 4");
+    set_ctrl(1'b1, 4);
+    model.allow_frame_drop = 1'b0;
+    for (int low = 0; low + 3 < LANES; low++) begin
+      open_pairs = '0;
+      for (int lane = low + 1; lane < LANES; lane++)
+        open_pairs[pair_index(low, lane)] = 1'b1;
+      for (int f = 0; f < FOV_WORDS; f++)
+        apb_write(REG_FOV0 + 12'(4 * f), 32'(open_pairs >> (32 * f)));
+      wait_words(20);
+      lowest_row_case(low, 1'b0);
+      lowest_row_case(low, 1'b1);
+    end
+    drain();
+    check_counters();
+    check_no_loss("lowest rows");
+
+    // More pairs than the coincidence buffer's 512 records, so the queue holds a record until the buffer has room.
+    // The full-form slot sends one record a cycle, so each multiple comes once the previous one has left it.
+    phase($sformatf("%0d multiples of all lanes with coinc_ready low: the coincidence buffer fills", 512 / PAIRS + 2));
+    for (int f = 0; f < FOV_WORDS; f++)
+      apb_write(REG_FOV0 + 12'(4 * f), 32'hFFFF_FFFF);
+    set_ctrl(1'b1, 15);
+    wait_words(20);
+    model.allow_frame_drop = 1'b1;
+    coinc_ready_pct = 0;
+    for (int n = 0; n < 512 / PAIRS + 2; n++) begin
+      a = now_word() + 12;
+      all_lanes_at(16 * a + random_range(0, 15));
+      wait_words(PAIRS + 20);
+    end
+    wait_words(100);
+    phase($sformatf("%0d coincidence records waiting, releasing coinc_ready", model.outstanding_pairs()));
+    coinc_ready_pct = 100;
+    drain();
+    phase($sformatf("%0d frames dropped", model.frames_dropped));
+    check_counters();
   endtask
 
   // Histogram lanes 8 and up, in the second bank
@@ -2485,6 +2555,23 @@ module tb_sardoal_cdp;
       hist_pair(TOP_LANE, lane, a, 8, offset / 2);
       hist_pair(TOP_LANE, lane + 8, a + 2, 8, offset / 2);
       wait_words(6);
+    end
+
+    // The second pair reads its bin while the first one's write is under way, so only a bypass of the same bank
+    // may serve it.
+    phase("the same with the second bank first, then twice in each bank");
+    for (int lane = 0; lane + 8 < TOP_LANE; lane++) begin
+      offset = random_range(-14, 14);
+      a = now_word() + 12;
+      hist_pair(TOP_LANE, lane + 8, a, 8, offset / 2);
+      hist_pair(TOP_LANE, lane, a + 2, 8, offset / 2);
+      wait_words(6);
+      for (int bank = 0; bank < 2; bank++) begin
+        a = now_word() + 12;
+        hist_pair(TOP_LANE, lane + 8 * bank, a, 8, offset / 2);
+        hist_pair(TOP_LANE, lane + 8 * bank, a + 2, 8, offset / 2);
+        wait_words(6);
+      end
     end
     drain();
     check_counters();
@@ -2572,6 +2659,281 @@ module tb_sardoal_cdp;
     check_no_loss("deepest queue");
   endtask
 
+  // Core reset shorter than a pclk cycle while a write waits for the core
+
+  // Start a write at a pclk edge that comes 2 to 5 ns before a clk edge, and pulse rst_n between the two. No pclk edge
+  // sees the pulse, and the core is out of reset and sees the request low before the next pclk edge, so a request
+  // raised again after the pulse would be served.
+  task automatic reset_pulse_case(bit [11:0] addr, bit [31:0] value);
+    real period_ns;
+    real start_ns;
+    real lead_ns;
+    bit  err;
+    int  cycles;
+
+    // measure the word clock
+    @(posedge clk);
+    start_ns = $realtime;
+    @(posedge clk);
+    period_ns = $realtime - start_ns;
+
+    // find a setup edge whose access edge leads a clk edge by 2 to 5 ns
+    forever begin
+      @(posedge pclk);
+      start_ns = $realtime + 2.0 * PCLK_HALF_NS;
+      lead_ns = clk_rise_ns + period_ns * $ceil((start_ns - clk_rise_ns) / period_ns) - start_ns;
+      if (lead_ns >= 2.0 && lead_ns <= 5.0)
+        break;
+    end
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = addr;
+    pwdata = value;
+
+    // pulse the core reset just after the edge that takes the access
+    @(posedge pclk);
+    #0.3;
+    rst_n = 1'b0;
+    core_reset_asserted();
+    #0.7;
+    penable = 1'b1;
+    #(lead_ns - 1.6);
+    rst_n = 1'b1;
+    k0 = edge_count + 3;
+    core_live = 1'b1;
+
+    // wait for the response
+    cycles = 2;
+    forever begin
+      @(negedge pclk);
+      if (pready === 1'b1)
+        break;
+      cycles++;
+      if (cycles > 200) begin
+        report_error($sformatf("APB write to %03h across a short core reset never completed", addr));
+        break;
+      end
+    end
+    err = pslverr;
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    phase($sformatf("write of %08h to %03h, rst_n low for %0.1f ns: pslverr %b after %0d cycles", value, addr,
+                    lead_ns - 0.9, err, cycles));
+    if (err !== 1'b1)
+      report_error($sformatf("write to %03h waiting for the core across a short core reset: pslverr %b, expected 1",
+                             addr, err));
+    wait_words(20);
+    check_config();
+  endtask
+
+  task automatic test_reset_pulse();
+    phase("short core resets while a write waits for the core: the write ends with pslverr and has no effect");
+    for (int n = 0; n < 3; n++) begin
+      reset_pulse_case(REG_CTRL, 32'h0000_0E71 + 32'(n));
+      reset_pulse_case(REG_LANE_EN, 32'(ALL_LANES));
+      reset_pulse_case(TOP_CFG, 32'h0000_0057);
+    end
+    check_counters();
+  endtask
+
+  // EXTRA counters past bit 14 on every lane
+
+  // Each lane rises at all eight even samples (even lanes) or odd samples (odd lanes) of every word, one event and
+  // seven extra transitions. Sixteen events a word overflow the single buffers, so records are lost on purpose.
+  localparam int REACH_WORDS = 2400;
+
+  task automatic test_counter_reach();
+    longint a;
+    setup_plain_lanes('1);
+    set_ctrl(1'b0, 0);
+    wait_words(20);
+    model.allow_single_drop = 1'b1;
+    phase($sformatf("every lane, one event and seven extra transitions a word for %0d words", REACH_WORDS));
+    a = now_word() + 8;
+    for (longint w = a; w < a + REACH_WORDS; w++) begin
+      while (now_word() + 6 < w)
+        @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        if (!burst_raw(lane, w, lane % 2, 8))
+          report_error($sformatf("bench: could not schedule lane %0d in word %0d", lane, w));
+    end
+    while (now_word() < a + REACH_WORDS + 12)
+      @(negedge clk);
+    drain();
+    phase($sformatf("EXTRA of lane 0 at %0d, %0d single records dropped", model.extra[0], model.singles_dropped));
+    check_counters();
+    clear_counters();
+    check_counters();
+  endtask
+
+  // Histogram slots shared with a second pair and with bin reads
+
+  // A frame of two accepted pairs leaves in one cycle, the reference pair first, since its owner is the lower lane.
+  // Only the reference pair qualifies, so it is binned and HIST_MISSED stays.
+  task automatic shared_frame_case();
+    int        lanes[$];
+    int        ref_lane;
+    int        other;
+    int        third;
+    int        fourth;
+    int        ref_fine;
+    int        other_fine;
+    int        bin;
+    bit [31:0] missed_before;
+    bit [31:0] missed_after;
+    bit [31:0] bin_before;
+    bit [31:0] bin_after;
+    longint    a;
+
+    for (int lane = 0; lane < LANES; lane++)
+      lanes.push_back(lane);
+    shuffle_lanes(lanes);
+    lanes = lanes[0:3];
+    lanes.sort();
+    other = lanes[random_range(1, 3)];
+    ref_lane = lanes[0];
+    if (chance(50)) begin
+      ref_lane = other;
+      other = lanes[0];
+    end
+    lanes = lanes.find(lane) with (lane != ref_lane && lane != other);
+    third = lanes[0];
+    fourth = lanes[1];
+    ref_fine = random_range(2, 4);
+    other_fine = ref_fine + random_range(-2, 2);
+    bin = other_fine - ref_fine + 16;
+
+    set_ctrl(1'b0, 4, 1'b1, ref_lane);
+    wait_words(20);
+    apb_read(REG_HIST_MISSED, missed_before);
+    apb_read(hist_address(other, bin), bin_before);
+    a = now_word() + 12;
+    must_event(ref_lane, 16 * a + ref_fine, 1);
+    must_event(other, 16 * a + other_fine, 1);
+    must_event(third, 16 * a + 12, 1);
+    must_event(fourth, 16 * a + 12 + random_range(-2, 2), 1);
+    wait_words(30);
+    apb_read(REG_HIST_MISSED, missed_after);
+    apb_read(hist_address(other, bin), bin_after);
+    phase($sformatf("reference lane %0d with lane %0d, lanes %0d and %0d in one frame: bin %0d +%0d, HIST_MISSED +%0d",
+                    ref_lane, other, third, fourth, bin, 16'(bin_after - bin_before),
+                    16'(missed_after - missed_before)));
+    if (16'(bin_after - bin_before) != 1 || 16'(missed_after - missed_before) != 0)
+      report_error($sformatf("histogram: a reference pair sharing its cycle with lanes %0d and %0d gave bin +%0d %s +%0d, %s",
+                             third, fourth, 16'(bin_after - bin_before), "and HIST_MISSED",
+                             16'(missed_after - missed_before), "expected +1 and +0"));
+  endtask
+
+  task automatic test_hist_shared();
+    int     ref_lane;
+    int     other;
+    int     reader;
+    longint a;
+
+    setup_plain_lanes('1);
+    for (int lane = 0; lane < LANES; lane++)
+      clear_bins(lane);
+
+    phase("a reference pair and another pair in one frame");
+    for (int n = 0; n < 12; n++)
+      shared_frame_case();
+
+    phase("bin reads of a third lane while reference pairs come every word");
+    for (int round = 0; round < 2; round++) begin
+      ref_lane = (round == 0) ? 2 : TOP_LANE;
+      other = (round == 0) ? TOP_LANE - 1 : 4;
+      reader = (round == 0) ? 5 : TOP_LANE - 2;
+      for (int bin = 0; bin < BINS; bin++)
+        apb_write(hist_address(reader, bin), 32'h4000 + 32'(bin * 97));
+      set_ctrl(1'b0, 4, 1'b1, ref_lane);
+      wait_words(20);
+      a = now_word() + 12;
+      for (longint w = a; w < a + 150; w++)
+        hist_pair(ref_lane, other, w, random_range(4, 11), random_range(-3, 3));
+      while (now_word() < a + 160)
+        apb_check(hist_address(reader, random_range(0, BINS - 1)));
+      drain();
+    end
+    check_counters();
+    for (int lane = 0; lane < LANES; lane++)
+      check_bins(lane);
+    balance_histogram();
+  endtask
+
+  // Coincidence port after double writes
+
+  // Two accepted pairs in one word on four buffers, at samples 3 and 11 with window 2, so that the queue writes both
+  // records of the frame into the coincidence buffer in one cycle.
+  task automatic two_pair_word(longint w);
+    int buffers[$];
+    for (int b = 0; b < BUFFERS; b++)
+      buffers.push_back(b);
+    shuffle_lanes(buffers);
+    must_event(2 * buffers[0] + random_range(0, 1), 16 * w + 3, 1);
+    must_event(2 * buffers[1] + random_range(0, 1), 16 * w + 3 + random_range(0, 1), 1);
+    must_event(2 * buffers[2] + random_range(0, 1), 16 * w + 11, 1);
+    must_event(2 * buffers[3] + random_range(0, 1), 16 * w + 11 + random_range(0, 1), 1);
+  endtask
+
+  // With records waiting and coinc_ready high, the port may only miss cycles in which the queue writes two records,
+  // one for each frame of two pairs.
+  task automatic test_coinc_port();
+    longint a;
+    longint from_word;
+    longint to_word;
+    int     idle;
+    int     frames;
+    int     least;
+
+    setup_plain_lanes('1);
+    set_ctrl(1'b0, 2);
+    wait_words(20);
+    model.allow_frame_drop = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      phase("frames of two pairs every fourth word, coinc_ready low for the first 60");
+      coinc_ready_pct = 0;
+      a = now_word() + 12;
+      for (longint w = a; w < a + 400; w += 4)
+        two_pair_word(w);
+      while (now_word() < a + 240)
+        @(negedge clk);
+      coinc_ready_pct = 100;
+
+      // count the idle cycles while the backlog drains and frames keep coming
+      from_word = a + 250;
+      to_word = a + 390;
+      while (now_word() < from_word)
+        @(negedge clk);
+      idle = 0;
+      least = model.outstanding_pairs();
+      while (now_word() < to_word) begin
+        @(negedge clk);
+        if (coinc_valid !== 1'b1)
+          idle++;
+        if (model.outstanding_pairs() < least)
+          least = model.outstanding_pairs();
+      end
+      frames = 0;
+      for (longint w = a; w < a + 400; w += 4)
+        if (w >= from_word - 12 && w < to_word)
+          frames++;
+      phase($sformatf("coincidence port idle %0d of %0d cycles, %0d frames of two pairs, at least %0d records waiting",
+                      idle, to_word - from_word, frames, least));
+      if (least < 8)
+        report_error($sformatf("bench: the coincidence backlog fell to %0d records", least));
+      if (idle > frames)
+        report_error($sformatf("coincidence port idle %0d cycles with records waiting, %s %0d", idle,
+                               "beside double writes at most", frames));
+      drain();
+    end
+    check_counters();
+    check_no_loss("coincidence port");
+  endtask
+
   // Run selection
 
   task automatic run_test(string name);
@@ -2603,6 +2965,10 @@ module tb_sardoal_cdp;
       "full_multiple": test_full_multiple();
       "upper_bank":    test_upper_bank();
       "deepest":       test_deepest();
+      "reset_pulse":   test_reset_pulse();
+      "counter_reach": test_counter_reach();
+      "hist_shared":   test_hist_shared();
+      "coinc_port":    test_coinc_port();
       default:        report_error($sformatf("unknown test %s", name));
     endcase
     test_name = saved;
