@@ -66,13 +66,15 @@ export POST_TAPCELL_TCL = $(CDP_FLOW)/scan_swap.tcl
 
 # Power grid
 export PDN_TCL = $(CDP_FLOW)/pdn.tcl
+export CDP_STRAPS_ASTRIDE_NOTCH = 1
 export POST_PDN_TCL = $(CDP_FLOW)/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
 # The placer swells cells until the routes it foresees just fit, and the repairs after it then
-# add buffers into the merger's crowded rows, one track over. It aims at 95% of the tracks instead.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95
+# add buffers into the merger's crowded rows, one track over. It aims at 90% of the tracks instead:
+# east of the notch, where the last overflows lay, the repairs' buffers made 60% of the cells.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
 export PRE_GLOBAL_PLACE_TCL = $(CDP_FLOW)/cdp16/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CDP_FLOW)/cdp16/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CDP_FLOW)/place_checks.tcl
