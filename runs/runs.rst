@@ -157,3 +157,12 @@ Runs
      - 1 edge, 1 track, after the repairs
      - 0
      - 2,556,151 (1,543,403 cells, 1,012,748 macros)
+   * - `r17 <r17_derivative_route.rst>`_
+     - af3382a (sixteen-lane derivative)
+     - coincidence stack on the router's grid, sign-off limits closed, straps clear of the notch; SIGNOFF PASS with ``--record`` from a clean clone
+     - +0.693
+     - 0
+     - +0.078 (60 ps); words +0.564 fast at the interface
+     - 1 edge, 1 track, after the repairs
+     - 0
+     - 2,515,958 (1,503,210 cells, 1,012,748 macros)
