@@ -212,6 +212,25 @@ The global route's demand over capacity (``make congestion-map``, as in run 16):
 
 .. image:: r17_congestion.png
 
+Twelve-lane steppings
+---------------------
+
+``make signoff`` from a clean clone of commit 651a17b, with ``build/`` on an empty cache folder, rebuilt both
+steppings and their views in 71 minutes 46 seconds and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sardoal_cdp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sardoal_cdp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed, with the figures of run 15 (hold share 2.18%, 798 delay cells on the words, interface check
+at three corners on both steppings). The later changes to the shared flow scripts (the memory-clock step, the
+overflow count and the strap offset) were each rebuilt in the same folder: the twelve-lane global route counts 0
+edges over after every route, and both steppings' final DEF files stayed bit for bit the same (SHA-256 7aa9773c and
+113ace1d). The bench changes leave every twelve-lane run's output as it was. The release records of run 13 stand.
+
 Not checked
 -----------
 
