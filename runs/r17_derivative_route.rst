@@ -76,6 +76,11 @@ netlist and outline:
      - 3, 6, 1
      - 1, 1
      - upright, x 1,224.0 to 1,231.2 um, y 1,217 to 1,224 um
+   * - final, pin registers moved in front of their pins
+     - 0
+     - 0, 2, 2
+     - 2, 2
+     - upright, x 1,260.0 to 1,267.2 um (a strap column), y 871 to 886 um
 
 Every one of these edges lies in the first two gcell columns east of the notch, or on a strap column just east of
 it. The nets between the two arms run north and south there, past the inner corner: merger registers placed 550 um
@@ -85,7 +90,9 @@ column 15 upright tracks against 21 beside it. East of the notch the setup repai
 The final layout sets the straps so that the notch's east edge lies midway between two of them, and the placer aims
 at 90% of the routing capacity in place of 95% (commit af3382a). Its one remaining edge is reported one track over
 (usage 21 at a capacity of 21 in the router's report). Keeping cells out of the first column only moved the edge up to the inner corner, and a full second global
-route after the repairs left one edge elsewhere, so neither was kept. NOT MET: zero overflow before detailed routing.
+route after the repairs left one edge elsewhere. In the final layout the pin registers of lanes 5, 8 and 15 lie a
+median 165, 162 and 718 um from their pins, but moving every pin register in front of its pin after global placement
+left two edges over at the same height on the next strap column east. None of these three was kept. NOT MET: zero overflow before detailed routing.
 The detailed router routed the edge, and its only markers are the 257 known ones where word pins and ``clk`` touch
 the notch's obstruction.
 
