@@ -232,7 +232,8 @@ derivative's size, the pin registers' hold and the twelve-lane netlist that the 
        the mean clock arrival, and sign-off holds registers on port paths within 300 ps of it.
      - The pin registers keep the tree's mean arrival, with delay cells beside them at 60 ps of hold uncertainty.
      - Sign-off's clocks group on the derivative, ``make LEVEL=sardoal_cdp16 word-delays`` and ``hold-share`` (run 16:
-       1,645 delay cells on 256 bits, 5 to 8 a bit, hold cells 4.16% of cell area).
+       1,645 delay cells on 256 bits, 5 to 8 a bit, hold cells 4.16% of cell area; run 17: 1,404 delay cells, 4 to 6
+       a bit, hold cells 2.54%, port registers within 0.219 ns of the mean at slow).
      - yes
    * - R19
      - high
@@ -242,6 +243,6 @@ derivative's size, the pin registers' hold and the twelve-lane netlist that the 
        derivative's one RTL change, the frame queue's depth taken from ``LANES`` (17 slots at 16 lanes, after the
        testbench's ``deepest`` run dropped a frame with 15), leaves it identical.
      - ``make released-netlist`` in CI, which also fails on a copy with one cell renamed and passes after the queue
-       change, and ``make signoff`` reproducing both twelve-lane records (run 15, before that change; the twelve-lane
-       layout rebuilt after it gave the same DEF).
+       change, and ``make signoff`` reproducing both twelve-lane records (run 15, before that change; run 17, after it
+       and after the derivative's flow changes, with both DEFs bit for bit the same).
      - yes
