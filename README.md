@@ -89,19 +89,22 @@ configuration `signoff/sardoal_cdp16.toml`, which includes the specification's l
 has one stepping and no ECO revision. `make LEVEL=sardoal_cdp16 <target>` takes the layout stages, views and own checks
 to it in `build/cdp16/`, and `make signoff16` runs all of them with its sign-off.
 
-Its first full pass is run 16. The outline is frozen at a side of 2,448 um, die area 5,992,704 um2 (52.5%
-starting utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the router's grid), with
-the RTL and constraints of commit 4bc3297, and its layout scripts are those of commit af3382a. A clean checkout of that
-commit rebuilt the routed layout into an empty folder bit for bit as the same layout built before it (run 17). The outline is not yet in the derivative's locked limits.
+Its first full pass is run 16. The outline is frozen at a side of 2,448 um, die area 5,992,704 um2 (52.5% starting
+utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the router's grid), with the RTL and
+constraints of commit 4bc3297 and the layout scripts of commit af3382a. A clean checkout of af3382a rebuilt the routed
+layout into an empty folder bit for bit as the same layout built before it (run 17). The outline is not yet in the
+derivative's locked limits.
 
-Run 17 puts the coincidence stack's west side on the router's grid, keeps the repairs 15% under each capacitance
-limit, keeps the memory clock pins off the `clk` port's net, and sets the TopMetal1 straps clear of the notch's east
-edge, all at the derivative's level alone. `make signoff16 SIGNOFF_FLAGS=--record` from a clean checkout of commit
-af3382a rebuilt the layout, views and own checks and ended in SIGNOFF PASS for `sardoal_cdp16` in every mode
-(29 passed): setup +0.693 ns, hold +0.078 ns at 60 ps, worst data-net transition 0.746 ns, static IR drop
-0.189% / 0.200%, 75.0 mW, mutants 30 of 30 and 19 of 20, and the interface check against `sige_sampler16` passed at
-three corners (hold +1.222 / +0.821 / +0.564 ns, setup +1.563 / +3.336 / +4.482 ns at slow, typical, fast). The derivative's rows of `runs/signoff.csv` come from that run. This is a first pass, not a
-release.
+Run 17 puts the coincidence stack's west side on the router's grid, keeps the repairs 15% under each capacitance limit,
+keeps the memory clock pins off the `clk` port's net, and sets the TopMetal1 straps clear of the notch's east edge, all
+at the derivative's level alone. `make signoff16 SIGNOFF_FLAGS=--record` from a clean checkout of commit af3382a rebuilt
+the layout, views and own checks and ended in SIGNOFF PASS for `sardoal_cdp16` in every mode (29 passed): setup +0.693
+ns, hold +0.078 ns at 60 ps, worst data-net transition 0.746 ns, static IR drop 0.189% / 0.200%, 75.0 mW, mutants 30 of
+30 and 19 of 20. The interface check against `sige_sampler16` passed at three corners (hold +1.222 / +0.821 / +0.564 ns,
+setup +1.563 / +3.336 / +4.482 ns at slow, typical, fast). The derivative's rows of `runs/signoff.csv` come from that
+run, and `make signoff` on the same flow still ends in SIGNOFF PASS for both twelve-lane steppings with their records
+unchanged. This is a first pass, not a release.
+
 Open: one global-route edge reported one track over before detailed routing, beside the notch's east edge, where the
 nets between the two arms run; the surviving mutant `cdp_single_buf.sv:197`, which no input reaches after reset; the
 full DRC deck not run on its GDS (run 17).
