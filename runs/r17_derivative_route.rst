@@ -88,8 +88,10 @@ from their siblings, rebuffered nets from the bend down to the south-east arm, a
 their input buffers. A TopMetal1 strap stood 9.3 um east of the notch's edge, and its via stacks leave its gcell
 column 15 upright tracks against 21 beside it. East of the notch the setup repair's buffers make 60% of the cells.
 The final layout sets the straps so that the notch's east edge lies midway between two of them, and the placer aims
-at 90% of the routing capacity in place of 95% (commit af3382a). Its one remaining edge is reported one track over
-(usage 21 at a capacity of 21 in the router's report). Keeping cells out of the first column only moved the edge up to the inner corner, and a full second global
+at 90% of the routing capacity in place of 95% (commit af3382a). Its one remaining edge exceeds the router's adjusted
+capacity by one track, with free tracks left under the adjustment (the router's message is among the tool notes), and
+the router's tightest area, 117% of what detailed routing can fill, lies beside it at x 1,296 to 1,325 um, y 864 to
+893 um. Keeping cells out of the first column only moved the edge up to the inner corner, and a full second global
 route after the repairs left one edge elsewhere. In the final layout the pin registers of lanes 5, 8 and 15 lie a
 median 165, 162 and 718 um from their pins, but moving every pin register in front of its pin after global placement
 left two edges over at the same height on the next strap column east. None of these three was kept. NOT MET: zero overflow before detailed routing.
