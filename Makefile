@@ -34,7 +34,6 @@ STAGE := $(ROOT)/flow/stage.sh
 TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RESULTS := $(B)/orfs/results/ihp-sg13g2/$(TOP)/base
-REPORTS := $(B)/orfs/reports/ihp-sg13g2/$(TOP)/base
 FLOOR_SCRIPTS := $(addprefix $(ROOT)/flow/,outline.tcl pins.tcl floorplan.tcl tracks.tcl routing_layers.tcl \
   macros.tcl tapcell.tcl scan_swap.tcl pdn.tcl check_supply.tcl)
 PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,pre_global_place.tcl post_global_place.tcl read_flops.tcl scan_stitch.tcl place_checks.tcl) \
@@ -207,8 +206,7 @@ cts: place
 # Global route with repair against the global routes
 groute: cts
 	@$(STAGE) $(STAMPS)/grt.sha \
-	  "rm -f $(REPORTS)/congestion*.rpt && $(ORFS) do-5_1_grt > $(B)/run_grt.log 2>&1; status=\$$?; \
-	   grep '^global route:' $(B)/run_grt.log; \
+	  "$(ORFS) do-5_1_grt > $(B)/run_grt.log 2>&1; status=\$$?; grep '^global route:' $(B)/run_grt.log; \
 	   cat $(B)/grt_summary.txt; exit \$$status" \
 	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) $(GRT_SCRIPTS)
 

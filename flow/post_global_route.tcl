@@ -4,6 +4,21 @@
 source $::env(CDP_FLOW)/outline.tcl
 cdp_check_pin_edges
 
+# Count the edges over after each route below
+# The router keeps the congestion markers of the last route that stored any, and a route that ends
+# with none leaves them in place, so they are cleared before each route.
+proc cdp_clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+proc cdp_count_route_markers {label} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  set edges [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "global route: $label, $edges gcell edges over"
+}
+
 # Repair the limits again
 # Timing repair adds cells after the flow's own repair_design, and a few of their nets run round
 # the coincidence stack into its channel from weak drivers, past the slew limit. The margins keep
@@ -15,7 +30,9 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 # Repair hold again behind the new buffers
 repair_timing_helper -hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook_repair.rpt
+cdp_clear_route_markers
+global_route -end_incremental
+cdp_count_route_markers "after the repairs"
 estimate_parasitics -global_routing
 
 # Buffer the scan ports last, so the repairs above see the same netlist as before
@@ -23,23 +40,10 @@ global_route -start_incremental
 source $::env(CDP_FLOW)/port_buffers.tcl
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook_ports.rpt
+cdp_clear_route_markers
+global_route -end_incremental
+cdp_count_route_markers "after the port buffers"
 estimate_parasitics -global_routing
-
-# Count the overflow that each route left
-# The router writes a congestion report only for a route that ends with overflow, one entry an edge,
-# and the stage clears the old ones first.
-foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power
-    congestion_post_hook_repair congestion_post_hook_ports} {
-  set path $::env(REPORTS_DIR)/$name.rpt
-  set edges 0
-  if {[file exists $path]} {
-    set handle [open $path]
-    set edges [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-  }
-  puts "global route: $name, $edges gcell edges over"
-}
 
 # Summarize the repaired global route
 set report_stage grt
