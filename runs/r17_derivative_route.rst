@@ -10,9 +10,9 @@ on 8 threads.
 Coincidence stack on the grid
 -----------------------------
 
-The stack's west side now snaps west onto a gcell line (commit 651a17b). The first route and every repair after it
-then ended with no overflow, in two layouts, but sign-off failed its electrical group on two limits that the flow
-had met:
+The stack's west side now snaps west onto a gcell line (commit 651a17b). The first route and the flow's repairs
+then ended with no overflow in two layouts, but sign-off failed its electrical group on two limits that the flow had
+met:
 
 .. code-block:: text
 
@@ -28,75 +28,86 @@ port, and both steppings' trees and DEFs are unchanged.
 Where the last overflow lies
 ----------------------------
 
-With the clock pins kept off the port, the tree changed and one edge a track over came back. The flow's routes
-write a congestion report only when they end with overflow, and the hook's own routes now write one as well, so
-the log counts the edges over after each route (commit 9245269). Every layout of the table below has the same
-netlist and outline:
+With the clock pins kept off the port, the tree changed and one edge a track over came back. Each global route
+prints how many gcell edges it leaves over the router's adjusted capacity. The congestion reports were no guide: a
+route that ends with no overflow still writes the markers of an earlier one into its report. The hook now clears
+the router's markers before each of its two routes and counts what each leaves (commit bcbf567). The table gives
+the router's own figures for every layout of this run, all with the same netlist and outline:
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - First route
-     - After the flow's three repairs
-     - After the hook's two routes
-     - Last edge over
+     - The flow's three repairs
+     - The hook's repairs, port buffers
+     - Edges over before detailed routing
    * - A: stack on the grid
      - 0
      - 0, 0, 0
-     - not reported then
-     - none reported
+     - 0, 0
+     - none
    * - B: A with the capacitance margin
      - 0
      - 0, 0, 0
-     - not reported then
-     - none reported, but four clock pins over their slew limit
+     - not logged
+     - not logged
    * - C: B with the clock pins off the port
      - 1
      - 1, 1, 1
-     - not reported then
-     - upright, x 1,231.2 to 1,238.4 um, y 871 to 886 um
+     - 1, 1
+     - 1, upright, x 1,231.2 to 1,238.4 um, y 871 to 886 um
    * - C with the straps clear of the notch
      - 3
-     - 3 at the end
-     - not reported then
-     - crosswise at the strap column x 1,404.0 to 1,411.2 um, and upright beside the notch
-   * - C with the placer at 90%
+     - 4, 5, 3
+     - 3, 3
+     - 3, crosswise at the strap column x 1,404.0 to 1,411.2 um and upright beside the notch
+   * - D: C with the placer at 90%
      - 0
-     - 0, 2, 2
-     - not reported then
-     - upright, x 1,224.0 to 1,238.4 um, y 979 to 986 um
-   * - C with both (final)
+     - 0, 2, 0
+     - 0, 0
+     - none, but a coincidence bank's clock pin over its slew limit at sign-off
+   * - E: D with the straps clear of the notch (final, commit af3382a)
      - 0
-     - 2, 1, 1
-     - 1, 1
-     - upright, x 1,224.0 to 1,231.2 um, y 878 to 886 um
-   * - final, no cells in the first column
+     - 2, 1, 0
+     - 0, 1
+     - 1, upright, x 1,224.0 to 1,231.2 um, y 878 to 886 um
+   * - that, no cells in the first column east of the notch
      - 0
      - 3, 6, 1
      - 1, 1
-     - upright, x 1,224.0 to 1,231.2 um, y 1,217 to 1,224 um
-   * - final, pin registers moved in front of their pins
+     - 1, upright, x 1,224.0 to 1,231.2 um, y 1,217 to 1,224 um
+   * - that, pin registers moved in front of their pins
      - 0
-     - 0, 2, 2
-     - 2, 2
-     - upright, x 1,260.0 to 1,267.2 um (a strap column), y 871 to 886 um
+     - 0, 2, 0
+     - 0, 0
+     - none
 
-Every one of these edges lies in the first two gcell columns east of the notch, or on a strap column just east of
-it. The nets between the two arms run north and south there, past the inner corner: merger registers placed 550 um
-from their siblings, rebuffered nets from the bend down to the south-east arm, and word nets from their pins to
-their input buffers. A TopMetal1 strap stood 9.3 um east of the notch's edge, and its via stacks leave its gcell
-column 15 upright tracks against 21 beside it. East of the notch the setup repair's buffers make 60% of the cells.
-The final layout sets the straps so that the notch's east edge lies midway between two of them, and the placer aims
-at 90% of the routing capacity in place of 95% (commit af3382a). Its one remaining edge exceeds the router's adjusted
-capacity by one track, with free tracks left under the adjustment (the router's message is among the tool notes), and
-the router's tightest area, 117% of what detailed routing can fill, lies beside it at x 1,296 to 1,325 um, y 864 to
-893 um. Keeping cells out of the first column only moved the edge up to the inner corner, and a full second global
-route after the repairs left one edge elsewhere. In the final layout the pin registers of lanes 5, 8 and 15 lie a
-median 165, 162 and 718 um from their pins, but moving every pin register in front of its pin after global placement
-left two edges over at the same height on the next strap column east. None of these three was kept. NOT MET: zero overflow before detailed routing.
-The detailed router routed the edge, and its only markers are the 257 known ones where word pins and ``clk`` touch
-the notch's obstruction.
+Every edge over lies in the first two gcell columns east of the notch, or on a strap column just east of it, at
+the height of lanes 5 and 6. The nets between the two arms run north and south there, past the inner corner, and
+lane 5's word nets run along the edge from their pins to input buffers up to 150 um north of them. A TopMetal1 strap
+stands 9.3 um east of the notch's edge, and its via stacks leave its gcell column 15 upright tracks against 21
+beside it. East of the notch the setup repair's buffers make 60% of the cells, and aiming the placer at 90% of the
+routing capacity in place of 95% gave the repairs their room back.
+
+Layout D ended every route before detailed routing with no overflow, and its sign-off run failed the electrical
+group on one pin (commit 12d7d83, sign-off from a clean clone):
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 1 pins over; worst u_cdp.u_pair_buf.u_bank_0.u_macro/A_CLK 0.477 ns (at most 0.476)
+   fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_cdp.u_pair_buf.u_bank_0.u_macro/A_CLK 0.4109 ns (at most 0.38)
+
+The memory-clock step had moved that pin onto the root buffer's net, whose wire runs across the bend to the bank;
+the step compares arrival times alone and does not look at the pin's slew. Its tree also left 4 memory clock pins
+later than the register mean after the step's three passes. Layout E, with the straps set so that the notch's east
+edge lies midway between two of them, signed off (below) and is the one kept (commit 6a6dff0), with one edge a track
+over after the port buffers, against the router's adjusted capacity and with free tracks under it (the router's
+message is among the tool notes). The router's tightest area, 117% of what detailed routing can fill, lies beside it
+at x 1,296 to 1,325 um, y 864 to 893 um. Keeping cells out of the first column and moving the pin registers to their
+pins were tried on E and not kept. NOT MET: zero overflow before detailed routing together with a clean sign-off.
+A slew limit in the memory-clock step's climb would let layout D stand, and is left for the closure. The detailed
+router's only markers are the 257 known ones where word pins and ``clk`` touch the notch's obstruction.
 
 Placement and clock tree
 ------------------------
@@ -131,7 +142,9 @@ Sign-off
 
 ``make signoff16 SIGNOFF_FLAGS=--record`` from a clean clone of commit af3382a, with ``build/`` on an empty cache
 folder, rebuilt the layout (final DEF bit for bit as in the layout above), ran sign-off in every mode and renewed the
-derivative's rows of ``runs/signoff.csv``; the twelve-lane rows are unchanged:
+derivative's rows of ``runs/signoff.csv``; the twelve-lane rows are unchanged. The kept flow (commit 6a6dff0) differs
+from that commit only in the hook's overflow count, and the global route rebuilt with it led to the same routed
+database:
 
 .. code-block:: text
 
@@ -243,8 +256,9 @@ edges over after every route, and both steppings' final DEF files stayed bit for
 Not checked
 -----------
 
-- Zero overflow before detailed routing is not met: one upright edge beside the notch's east edge, one track over
-  after the hook's last route (above).
+- Zero overflow before detailed routing is not met in the kept layout: one upright edge beside the notch's east
+  edge, one track over after the port buffers (above). Layout D meets it and fails one clock pin's slew limit.
+- The memory-clock step moves pins up the tree without looking at their slew.
 - ``reset_pulse`` pulses ``rst_n`` for 1 to 4 ns, which the interface allows since it states no minimum width; with a
   minimum of one ``pclk`` cycle the mutant it catches could not be seen at the ports.
 - ``counter_reach`` reaches bit 14 of one ``EXTRA`` counter only; the wrap of the counters and the high bits of

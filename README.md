@@ -91,9 +91,9 @@ to it in `build/cdp16/`, and `make signoff16` runs all of them with its sign-off
 
 Its first full pass is run 16. The outline is frozen at a side of 2,448 um, die area 5,992,704 um2 (52.5% starting
 utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the router's grid), with the RTL and
-constraints of commit 4bc3297 and the layout scripts of commit af3382a. A clean checkout of af3382a rebuilt the routed
-layout into an empty folder bit for bit as the same layout built before it (run 17). The outline is not yet in the
-derivative's locked limits.
+constraints of commit 4bc3297 and the layout scripts of commit af3382a (commit 6a6dff0 adds only an overflow count). A
+clean checkout of af3382a rebuilt the routed layout into an empty folder bit for bit as the same layout built before it
+(run 17). The outline is not yet in the derivative's locked limits.
 
 Run 17 puts the coincidence stack's west side on the router's grid, keeps the repairs 15% under each capacitance limit,
 keeps the memory clock pins off the `clk` port's net, and sets the TopMetal1 straps clear of the notch's east edge, all
@@ -105,9 +105,10 @@ setup +1.563 / +3.336 / +4.482 ns at slow, typical, fast). The derivative's rows
 run, and `make signoff` on the same flow still ends in SIGNOFF PASS for both twelve-lane steppings with their records
 unchanged. This is a first pass, not a release.
 
-Open: one global-route edge reported one track over before detailed routing, beside the notch's east edge, where the
-nets between the two arms run; the surviving mutant `cdp_single_buf.sv:197`, which no input reaches after reset; the
-full DRC deck not run on its GDS (run 17).
+Open: one global-route edge one track over before detailed routing, beside the notch's east edge, where the nets between
+the two arms run (a layout with the straps at the twelve-lane offset had none, but the memory-clock step, which does not
+look at slew, left one clock pin of a coincidence bank over its slew limit); the surviving mutant
+`cdp_single_buf.sv:197`, which no input reaches after reset; the full DRC deck not run on its GDS (run 17).
 
 The derivative's one RTL change sets the frame queue's depth from `LANES` (17 slots at 16 lanes, 15 at 12), after
 the sixteen-lane testbench's `deepest` run dropped a frame inside the envelope with 15. The twelve-lane synthesized
