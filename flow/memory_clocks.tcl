@@ -3,7 +3,8 @@
 # Read data leaves a macro 5.0 to 5.4 ns after its clock, so a memory clock pin must not arrive
 # later than the register mean at either corner. A late pin moves to the input net of a buffer
 # above it in the tree, where that net stays within the fanout limit of 8. Only plain buffers are
-# climbed, never a clock gate or an inverter.
+# climbed, never a clock gate or an inverter, and no pin moves onto the clock port's net or the root
+# buffer's net.
 set ::clock_tree_built 1
 if {[info commands mean_clock_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
@@ -56,6 +57,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
         # A pin moved there hangs on the port's own wire: two record buffers at 16 lanes then read
         # 0.604 ns of clock slew at sign-off against their 0.595 ns limit.
         if {[llength [$net getBTerms]] > 0} break
+
+        # Stop below the root buffer's net as well
+        # That net runs from the root to the first branch buffers across the whole block, so a pin
+        # hung there ends the tree's longest wire. At 16 lanes four memory clock pins moved onto it
+        # and one read 0.411 ns of slew at sign-off's fast corner against its 0.38 ns limit (run 17).
+        # Placement estimates put that slew near 1.9 ns, so the step cannot judge it by slew.
+        set root ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set root [$other getInst] }
+        }
+        if {$root ne "" && [string match sg13g2_buf_* [[$root getMaster] getName]]} {
+          set root_input [[$root findITerm A] getNet]
+          if {$root_input ne "NULL" && [llength [$root_input getBTerms]] > 0} break
+        }
         if {[llength [$net getITerms]] - 1 >= 8} continue
         $iterm disconnect
         $iterm connect $net
