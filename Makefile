@@ -387,7 +387,7 @@ drc-extra-case:
 
 drc-extra-base: results
 	@mkdir -p $(B)/drc_extra
-	python3 scripts/drc_extra.py --gds $(HANDOFF)/6_final.gds --top sardoal_cdp --out $(B)/drc_extra/base \
+	python3 scripts/drc_extra.py --gds $(HANDOFF)/6_final.gds --top $(TOP) --out $(B)/drc_extra/base \
 	  > $(B)/drc_extra/base.txt; status=$$?; cat $(B)/drc_extra/base.txt; exit $$status
 
 drc-extra-eco: eco
