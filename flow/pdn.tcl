@@ -17,7 +17,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every 151.2 um halves those columns, and the static drop stays a small part of its share.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 151.2 -offset 13.6
+set strap_pitch 151.2
+set strap_offset 13.6
+
+# Keep the straps clear of the notch's east edge
+# At 16 lanes that offset puts a strap 9.3 um east of the edge, where the nets between the two arms run
+# north and south, and its via stacks leave that gcell column 15 upright tracks where its neighbour has
+# 21. The column ran one track over there in two layouts. The level then sets the straps so that the
+# edge lies midway between two of them.
+if {[info exists ::env(CDP_STRAPS_ASTRIDE_NOTCH)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set step [expr {$strap_pitch / 2}]
+  set strap_offset [expr {round(fmod($half + $step / 2 - $core_left, $step) * 100) / 100.0}]
+  puts "power grid: TopMetal1 straps from $strap_offset um, the notch's east edge midway between two"
+}
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memory grid

@@ -66,6 +66,7 @@ export POST_TAPCELL_TCL = $(CDP_FLOW)/scan_swap.tcl
 
 # Power grid
 export PDN_TCL = $(CDP_FLOW)/pdn.tcl
+export CDP_STRAPS_ASTRIDE_NOTCH = 1
 export POST_PDN_TCL = $(CDP_FLOW)/check_supply.tcl
 
 # Placement
