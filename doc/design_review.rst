@@ -233,7 +233,8 @@ derivative's size, the pin registers' hold and the twelve-lane netlist that the 
      - The pin registers keep the tree's mean arrival, with delay cells beside them at 60 ps of hold uncertainty.
      - Sign-off's clocks group on the derivative, ``make LEVEL=sardoal_cdp16 word-delays`` and ``hold-share`` (run 16:
        1,645 delay cells on 256 bits, 5 to 8 a bit, hold cells 4.16% of cell area; run 17: 1,404 delay cells, 4 to 6
-       a bit, hold cells 2.54%, port registers within 0.219 ns of the mean at slow).
+       a bit, hold cells 2.54%, port registers within 0.219 ns of the mean at slow; run 18: 1,272 delay cells, 4 to
+       6 a bit, hold cells 2.23%, port registers within 0.167 ns of the mean at slow).
      - yes
    * - R19
      - high

@@ -473,7 +473,7 @@ handoff`` writes its views into ``build/cdp16/handoff/base/`` under the names ``
 above, and its sampler view is ``views/sige_sampler16/``. These views come from a first pass, and are meant for floor
 planning and for timing the interface, not for tape-out.
 
-The interface check on the views of run 17 passed at three corners with 60 ps of hold uncertainty:
+The interface check on the views of run 18 passed at three corners with 60 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -482,16 +482,16 @@ The interface check on the views of run 17 passed at three corners with 60 ps of
      - Hold slack (ns), worst bit
      - Setup slack (ns), worst bit
    * - ``slow_1p08V_125C``
-     - +1.222, ``smp_word[245]``
-     - +1.563, ``smp_word[123]``
+     - +1.198, ``smp_word[252]``
+     - +1.250, ``smp_word[254]``
    * - ``typ_1p20V_25C``
-     - +0.821, ``smp_word[245]``
-     - +3.336, ``smp_word[123]``
+     - +0.781, ``smp_word[252]``
+     - +3.171, ``smp_word[254]``
    * - ``fast_1p32V_m40C``
-     - +0.564, ``smp_word[245]``
-     - +4.482, ``smp_word[123]``
+     - +0.514, ``smp_word[252]``
+     - +4.373, ``smp_word[254]``
 
-The registers clock 1.728 to 2.127 ns after the ``clk`` pin at slow (0.719 to 0.879 ns at fast), and the worst word
-bit has a setup time of 2.417 ns at the pin at slow. A word must then arrive within 4.71 ns of the clock edge, and the
-sampler's latest launch, 3.15 ns with its derate, leaves the 1.563 ns above. The TopMetal1 straps of the derivative
+The registers clock 1.648 to 2.098 ns after the ``clk`` pin at slow (0.698 to 0.890 ns at fast), and the worst word
+bit has a setup time of 2.730 ns at the pin at slow. A word must then arrive within 4.40 ns of the clock edge, and the
+sampler's latest launch, 3.15 ns with its derate, leaves the 1.250 ns above. The TopMetal1 straps of the derivative
 are set so that the notch's east edge lies midway between two of them; the abstract gives their places.

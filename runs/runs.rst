@@ -166,3 +166,12 @@ Runs
      - 1 edge, 1 track, after the repairs
      - 0
      - 2,515,958 (1,503,210 cells, 1,012,748 macros)
+   * - `r18 <r18_derivative_closure.rst>`_
+     - d367fb3 (sixteen-lane derivative)
+     - memory clock pins off the tree's root net; no overflow before detailed routing; SIGNOFF PASS with ``--record`` from a clean clone
+     - +0.838
+     - 0
+     - +0.079 (60 ps); words +0.514 fast at the interface
+     - none before detailed routing
+     - 0
+     - 2,519,526 (1,506,778 cells, 1,012,748 macros)

@@ -5,7 +5,7 @@ beside the block hands over one 16-sample word per lane and cycle. The block fin
 word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a programmable window, validates the pairs,
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
 level, `sardoal_cdp`, of about 46,000 cells, shaped as an L around the sampler. A sixteen-lane derivative,
-`sardoal_cdp16`, has had its first full pass.
+`sardoal_cdp16`, is laid out and signed off at its frozen outline (run 18), not yet released.
 
 The block comes in two steppings. The first stepping is laid out from the frozen RTL. The production
 stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
@@ -89,26 +89,26 @@ configuration `signoff/sardoal_cdp16.toml`, which includes the specification's l
 has one stepping and no ECO revision. `make LEVEL=sardoal_cdp16 <target>` takes the layout stages, views and own checks
 to it in `build/cdp16/`, and `make signoff16` runs all of them with its sign-off.
 
-Its first full pass is run 16. The outline is frozen at a side of 2,448 um, die area 5,992,704 um2 (52.5% starting
-utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the router's grid), with the RTL and
-constraints of commit 4bc3297 and the layout scripts of commit af3382a (commit 6a6dff0 adds only an overflow count). A
-clean checkout of af3382a rebuilt the routed layout into an empty folder bit for bit as the same layout built before it
-(run 17). The outline is not yet in the derivative's locked limits.
+Its first full pass is run 16, and run 18 closes its layout. The outline is frozen at a side of 2,448 um, die area
+5,992,704 um2 (52.5% starting utilization over the L core, from `flow/size_outline.py` at 53% and rounded up to the
+router's grid), with the RTL and constraints of commit 4bc3297 and the layout scripts of commit d367fb3. The outline
+is not yet in the derivative's locked limits.
 
-Run 17 puts the coincidence stack's west side on the router's grid, keeps the repairs 15% under each capacitance limit,
-keeps the memory clock pins off the `clk` port's net, and sets the TopMetal1 straps clear of the notch's east edge, all
-at the derivative's level alone. `make signoff16 SIGNOFF_FLAGS=--record` from a clean checkout of commit af3382a rebuilt
-the layout, views and own checks and ended in SIGNOFF PASS for `sardoal_cdp16` in every mode (29 passed): setup +0.693
-ns, hold +0.078 ns at 60 ps, worst data-net transition 0.746 ns, static IR drop 0.189% / 0.200%, 75.0 mW, mutants 30 of
-30 and 19 of 20. The interface check against `sige_sampler16` passed at three corners (hold +1.222 / +0.821 / +0.564 ns,
-setup +1.563 / +3.336 / +4.482 ns at slow, typical, fast). The derivative's rows of `runs/signoff.csv` come from that
-run, and `make signoff` on the same flow still ends in SIGNOFF PASS for both twelve-lane steppings with their records
-unchanged. This is a first pass, not a release.
+Run 17 put the coincidence stack's west side on the router's grid, kept the repairs 15% under each capacitance limit,
+kept the memory clock pins off the `clk` port's net and set the TopMetal1 straps clear of the notch's east edge, all at
+the derivative's level alone. Run 18 keeps the memory clock pins off the clock tree's root net as well, whose wire
+had left one coincidence bank's clock pin over its slew limit. Global route now ends with no gcell edge over before
+detailed routing. `make signoff16 SIGNOFF_FLAGS=--record` from a clean checkout of commit d367fb3 rebuilt the layout,
+views and own checks and ended in SIGNOFF PASS for `sardoal_cdp16` in every mode (29 passed): setup +0.838 ns, hold
++0.079 ns at 60 ps, worst data-net transition 0.683 ns, static IR drop 0.203% / 0.198%, 74.9 mW, mutants 30 of 30 and
+19 of 20. The interface check against `sige_sampler16` passed at three corners (hold +1.198 / +0.781 / +0.514 ns,
+setup +1.250 / +3.171 / +4.373 ns at slow, typical, fast). The derivative's rows of `runs/signoff.csv` come from
+that run. Rebuilt with the same flow, both twelve-lane steppings give their final DEF files bit for bit, so their
+records stand. This is not a release.
 
-Open: one global-route edge one track over before detailed routing, beside the notch's east edge, where the nets between
-the two arms run (a layout with the straps at the twelve-lane offset had none, but the memory-clock step, which does not
-look at slew, left one clock pin of a coincidence bank over its slew limit); the surviving mutant
-`cdp_single_buf.sv:197`, which no input reaches after reset; the full DRC deck not run on its GDS (run 17).
+Open: the surviving mutant `cdp_single_buf.sv:197`, which no input reaches after reset; legalization in detailed
+placement can push memory read flops away from their pins, as it did with the straps at the twelve-lane offset,
+which the floorplan check catches (run 18); the kit's full DRC deck has not been run on its GDS.
 
 The derivative's one RTL change sets the frame queue's depth from `LANES` (17 slots at 16 lanes, 15 at 12), after
 the sixteen-lane testbench's `deepest` run dropped a frame inside the envelope with 15. The twelve-lane synthesized
