@@ -169,6 +169,40 @@ The global route's demand over capacity (``make congestion-map``):
 The map shows demand over the adjusted capacity per gcell and layer; no gcell edge is over it once the hook's last
 route ends, as the router counts them.
 
+Full DRC deck
+-------------
+
+The kit's full deck, every table with the extra rules, ran on this run's GDS (``scripts/drc_extra.py``, the kit's
+runner on four processes and the extra-rule table in four parts, at low priority beside the sign-off run) and took
+6,792 s:
+
+.. code-block:: text
+
+   drc extra: 5 reports read, 6792 s in all
+   drc extra: M2.c1 2
+   drc extra: metal1_pin_Offgrid 1536
+   drc extra: 1716 markers, 1716 distinct with the variants of a cell folded into it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Markers
+     - Where and why
+   * - AFil.g, AFil.g2, GFil.g, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c
+     - 178 (1, 9, 1, 5, 160, 2)
+     - Density over the whole square and its windows. The block carries no fill, the notch is empty, and TopMetal2
+       is the chip's. The chip's fill must add them; the larger square has more windows than the twelve-lane one (131).
+   * - metal1_pin_Offgrid
+     - 1,536
+     - Metal1 pin shapes of the kit's single-port SRAMs off the grid: 1,024 in the two 256x64 macros, and 512 listed
+       under the top cell, every one of them inside the two 256x16 macros' outlines
+   * - M2.c1
+     - 2
+     - Inside the kit's dual-port SRAM cell RM_IHPSG13_2P_ROWDEC6, as on the twelve-lane steppings
+
+No marker lies in the block's own drawing. The script ends in FAIL, as it does on any marker.
+
 Twelve-lane steppings
 ---------------------
 
@@ -187,6 +221,5 @@ Not checked
 - The memory-clock step does not read slew. Coincidence bank 0's ``A_CLK`` keeps 0.095 ns of its fast-corner limit.
 - ``cdp_single_buf.sv:197`` survives (no input reaches it after reset) and stays listed. ``reset_pulse``,
   ``counter_reach`` and the frame queue's depth rest on what run 17 states.
-- The kit's full DRC deck, with the extra rules, was started on this GDS and had not ended when this record was
-  written.
+- The density markers need the chip's fill; the SRAM markers are in the kit's GDS.
 - Static IR drop only.

@@ -108,7 +108,9 @@ records stand. This is not a release.
 
 Open: the surviving mutant `cdp_single_buf.sv:197`, which no input reaches after reset; legalization in detailed
 placement can push memory read flops away from their pins, as it did with the straps at the twelve-lane offset,
-which the floorplan check catches (run 18); the kit's full DRC deck has not been run on its GDS.
+which the floorplan check catches (run 18); the kit's full DRC deck finds 1,716 markers on its GDS, none in
+the block's own drawing (178 density markers for the chip's fill, 1,536 off-grid pins and 2 M2.c1 markers inside
+the kit's SRAMs, run 18).
 
 The derivative's one RTL change sets the frame queue's depth from `LANES` (17 slots at 16 lanes, 15 at 12), after
 the sixteen-lane testbench's `deepest` run dropped a frame inside the envelope with 15. The twelve-lane synthesized
