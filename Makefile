@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: released-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs
+.PHONY: released-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs apb-bench
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -144,6 +144,12 @@ xcheck:
 merge-bench:
 	UNIT_SIM="$(UNIT_SIMULATE)" bash tests/merge/run_merge.sh
 
+# APB slave unit bench: the core reset on either side of each edge of an access
+APB_BUILD ?= $(ROOT)/build/apb
+
+apb-bench:
+	UNIT_SIM="$(UNIT_SIMULATE)" APB_BUILD=$(APB_BUILD) bash tests/apb/run_apb.sh
+
 # Pair path unit bench: frame queue, coincidence buffer and histogram
 # Each mutant must end in the bench's own FAIL line, not in a build error.
 PAIR_BUILD ?= $(ROOT)/build/pair_path
@@ -177,7 +183,7 @@ signoff-ci:
 	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Continuous integration
-ci: lint merge-bench pair-bench mutant-proofs signoff-ci flow-ci released-netlist test-checks eco-changes-case drc-extra-case
+ci: lint merge-bench pair-bench apb-bench mutant-proofs signoff-ci flow-ci released-netlist test-checks eco-changes-case drc-extra-case
 
 # The ECO's change count on the placed layout: equal to itself, and failing with one cell moved 20 um
 eco-changes-case: place

@@ -24,6 +24,8 @@ module cdp_apb (
 
   logic        busy_q;
   logic        req_q;
+  logic        raised_q;
+  logic        request_next;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -99,7 +101,7 @@ module cdp_apb (
 
   // Pick the response
   assign refuse = (start || busy_q) && core_down_q;
-  assign answer = busy_q && req_q && ack_sync && !core_down_q;
+  assign answer = busy_q && raised_q && ack_sync && !core_down_q;
 
   // Track the open access
   always_ff @(posedge pclk or negedge prst_n) begin
@@ -132,7 +134,22 @@ module cdp_apb (
     end
   end
 
-  // Reset the request with either domain
+  // Raise and drop the request
+  // A new request waits for the acknowledge of the last one to fall.
+  assign request_next = raised_q ? !(ack_sync || core_down_q) : (start || busy_q) && !ack_sync && !core_down_q;
+
+  // Track the request for the response
+  // The response reads this copy, which sees the core reset only through core_down_q. The level to the core
+  // below is cleared by rst_n between two pclk edges, so a flop that read it could take either side of the edge.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      raised_q <= 1'b0;
+    end else begin
+      raised_q <= request_next;
+    end
+  end
+
+  // Reset the request to the core with either domain
   // The core reset clears it at once. Until the retimed level catches up, the response
   // logic may still raise a request for a core that has just been reset, and the core
   // could take that request once it is out of reset.
@@ -143,15 +160,13 @@ module cdp_apb (
     .rst_n     (request_rst_n)
   );
 
-  // Raise and drop the request
-  // A new request waits for the acknowledge of the last one to fall.
+  // Drive the request to the core
+  // It follows raised_q, and it is low from the reset's assertion until core_down_q has caught up.
   always_ff @(posedge pclk or negedge request_rst_n) begin
     if (!request_rst_n) begin
       req_q <= 1'b0;
-    end else if (req_q) begin
-      req_q <= !(ack_sync || core_down_q);
     end else begin
-      req_q <= (start || busy_q) && !ack_sync && !core_down_q;
+      req_q <= request_next;
     end
   end
 

@@ -269,17 +269,14 @@ module cdp_regs #(
     end
   end
 
-  // Hold the response
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata_q <= '0;
+  // Hold the response without reset, since the APB side can still take it at the first pclk edge of a core reset
+  always_ff @(posedge clk) begin
+    if (state_q == MEMORY && mem_ack) begin
+      ack_rdata_q <= mem_write_q ? '0 : {16'h0000, mem_rdata};
       ack_err_q   <= 1'b0;
     end else if (state_q == IDLE && serve && !is_hist) begin
       ack_rdata_q <= req_write ? '0 : read_value;
       ack_err_q   <= !mapped || locked;
-    end else if (state_q == MEMORY && mem_ack) begin
-      ack_rdata_q <= mem_write_q ? '0 : {16'h0000, mem_rdata};
-      ack_err_q   <= 1'b0;
     end
   end
 

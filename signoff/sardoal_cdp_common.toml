@@ -79,6 +79,7 @@ reason = "held read data and error, which the APB side takes only after the sync
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_rst_sync_core.stage*_q", "u_apb.u_rst_sync_core_flag.stage*_q", "u_apb.u_rst_sync_request.stage*_q"]
 modes = ["func"]
 reason = "asserted asynchronously and released through u_rst_sync_core, u_rst_sync_core_flag and u_rst_sync_request"
 
