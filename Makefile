@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: released-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs apb-bench
+.PHONY: released-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs apb-bench queue-bound
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -171,6 +171,14 @@ pair-bench:
 	  fi; \
 	done
 
+# Frame queue depth against the deepest reject-mode queue inside the envelope, and the same check failing with one slot less
+queue-bound:
+	@mkdir -p $(B)
+	python3 tests/pair_path/queue_bound.py --rtl rtl/sardoal_cdp.sv --cross-check 40
+	! python3 tests/pair_path/queue_bound.py --lanes 12 --depth 16 > $(B)/queue_bound_case.log
+	grep -q 'FAIL, 12 lanes: the queue has 16 slots for 17 waiting frames' $(B)/queue_bound_case.log
+	@echo "queue bound: one slot less fails as it must"
+
 # Proofs for the mutants that the benches cannot reach, and the same steps failing on a mutant that changes the ports
 MUTANT_BUILD ?= $(ROOT)/build/mutants
 
@@ -183,7 +191,7 @@ signoff-ci:
 	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Continuous integration
-ci: lint merge-bench pair-bench apb-bench mutant-proofs signoff-ci flow-ci released-netlist test-checks eco-changes-case drc-extra-case
+ci: lint merge-bench pair-bench apb-bench queue-bound mutant-proofs signoff-ci flow-ci released-netlist test-checks eco-changes-case drc-extra-case
 
 # The ECO's change count on the placed layout: equal to itself, and failing with one cell moved 20 um
 eco-changes-case: place

@@ -156,16 +156,27 @@ frame leave in consecutive cycles.
 A frame that finds the queue full, or a frame with multiples that finds the full-form slot taken, is dropped whole, so
 frames on the port are always complete.
 
-The queue is as deep as the event envelope requires in reject mode. The deepest queue comes from a backlog built by
-heavy words, followed by frames of one pair each that wait behind it while it drains. A word with all 12 lanes and six
-pairs counts 18 events, 17 beyond its one word, for four pairs of backlog at two records a cycle. Each one-pair frame
-that waits costs one more counted event and needs two pairs of backlog in front of it, so ``k`` waiting frames cost
-about 9.5 ``k`` counted events beyond their words, and ``k`` reaches 13.5 at ``B`` = 128. A search over bursts at the envelope's limit
-(``tests/pair_path/deepest_search.py`` with its defaults) found at most 14 waiting frames, and the queue has 15 slots,
-since the search gives a lower bound rather than a proof. With ``--lanes 16`` the same search takes 16 events a word
-over eight buffers, and it found 16 waiting frames, which 15 slots drop (the testbench's ``deepest`` run plays that
-burst), so the queue has 17 slots there. The top sets the depth from ``LANES``, 15 at 12 lanes and 17 above. In flag
-mode a chain of partners in one word gives up to 11 pairs from 12 events with no lane owning two, and absorbing such
+The queue is as deep as the event envelope requires in reject mode. Count the record slots, two a cycle, until the
+newest frame has left. The count falls by two each cycle, and a new frame adds its pairs, plus one empty slot when it
+holds one pair and the count is odd. The cycle in which a frame leaves therefore follows from the count when it
+arrives, whatever lies ahead of it. Every frame behind the oldest waiting frame is waiting too, and frames arrive at
+most one a word, so the deepest queue is one frame with the largest count that the envelope allows, followed by a
+frame in every word until it leaves. ``tests/pair_path/queue_bound.py`` searches this exhaustively, over the count,
+the partners owed to the next word and the envelope's running excess, for every split of each word into pairs within
+the word and pairs that reach the next. It takes each word's events over the fewest shared buffers and lets a frame
+hold any number of pairs that the lanes allow, so it covers more traffic than the matrix can form. At small
+allowances it agrees with a search over whole queues. At ``B`` = 128 it finds 17 waiting frames at 12 lanes and 20
+at 14 and 16 lanes, and the top sets the depth from ``LANES`` to exactly these figures. The search assumes that the
+coincidence buffer takes every record. It does, because the buffer delivers a record in every cycle without two
+writes, and the envelope allows about ``(n + B)/4`` cycles with two writes in ``n`` cycles, far from its 512 entries.
+
+The costly bursts pair a frame of many pairs with a frame of one pair ahead of it. The one-pair frame's pair leaves
+with the first pair of the large frame, and the large frame's last pair leaves alone when the frame behind it holds
+one pair. At 12 lanes a six-pair frame behind a one-pair frame takes four cycles, two more than its two words, for 14
+counted events beyond them, and frames of one pair a word then wait behind the backlog. Eight such repetitions and a
+tail of one pair a word keep 17 frames waiting.
+
+In flag mode a chain of partners in one word gives up to 11 pairs from 12 events with no lane owning two, and absorbing such
 bursts would need about 30 slots, so flag mode absorbs only bursts with fewer pairs. The queue takes about 13,000
 cells, of which 3,400 are flip-flops, and is the reason the block grew from about 35,000 to 45,800 cells before the
 outline was locked.

@@ -32,9 +32,9 @@ module sardoal_cdp #(
   localparam int PAIRS = LANES*(LANES-1)/2;
   localparam int NBUF  = LANES/2;
 
-  // Frame queue depth, one slot beyond the deepest reject-mode queue that the envelope search finds:
-  // 14 waiting frames at 12 lanes and 16 at 16 lanes (the testbench's deepest run). 14 lanes take 17.
-  localparam int QUEUE_DEPTH = (LANES > 12) ? 17 : 15;
+  // Frame queue depth, the deepest reject-mode queue inside the event envelope
+  // The exhaustive search of tests/pair_path/queue_bound.py gives 17 waiting frames at 12 lanes and 20 at 14 and 16.
+  localparam int QUEUE_DEPTH = (LANES > 12) ? 20 : 17;
 
   logic core_rst_n;
   logic apb_rst_n;
