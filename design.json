@@ -67,7 +67,9 @@
       "+test=registers",
       "+test=histogram",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=hist_access",
+      "+test=reject_burst"
     ]
   },
   "spec": "doc/specification.rst",

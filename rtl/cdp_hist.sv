@@ -22,6 +22,9 @@ module cdp_hist #(
   logic        gclk;
   logic        gate_en;
   logic        phase;
+  logic        core_up_q;
+  logic [1:0]  up_sync_q;
+  logic        running;
 
   // Incoming pairs
   logic [1:0]  ref_is_a;
@@ -44,7 +47,7 @@ module cdp_hist #(
 
   // APB access
   logic        access_valid;
-  logic [1:0]  access_age;
+  logic [1:0]  access_lost;
   logic        access_write;
   logic        access_bank;
   logic [7:0]  access_addr;
@@ -52,7 +55,7 @@ module cdp_hist #(
 
   // Read stages
   logic        read_update;
-  logic        read_access;
+  logic        serve_access;
   logic        first_valid;
   logic        first_access;
   logic        first_bank;
@@ -71,7 +74,7 @@ module cdp_hist #(
   logic [15:0] count_bypass;
   logic [15:0] new_count;
   logic        second_update;
-  logic        write_access;
+  logic        second_write;
 
   // Write stage
   logic        write_valid;
@@ -95,8 +98,10 @@ module cdp_hist #(
   end
 
   // One pair in two cycles, the first in the stream when two qualify
-  // An APB access that has waited two cycles holds off new pairs, so that it finds a slot even at the full pair rate.
-  assign take = (|qualify) & ~took & ~(access_valid & access_age[1]);
+  // An APB access that has lost two read slots to updates holds off new pairs until it is served. Pairs that come one
+  // in three cycles or less often never take three slots in a row, so they are not held off. The serving cycle is not
+  // held either, because a pair taken then reads in the next slot.
+  assign take = (|qualify) & ~took & ~(access_valid & access_lost[1] & ~serve_access);
 
   // Bin u - t + 16, where only the low coarse bit survives modulo 32
   always_comb begin
@@ -112,8 +117,26 @@ module cdp_hist #(
   assign {other_lane, other_coarse, other_fine, ref_coarse, ref_fine} = qualify[0] ? offer[0] : offer[1];
   assign bin = {~(other_coarse ^ ref_coarse), 4'd0} + {1'b0, other_fine} - {1'b0, ref_fine};
 
+  // Retime the core reset to clk
+  // The bins survive reset, so the controls of their macros are cleared only synchronously, from this level. An update
+  // or access that starts from inputs that the reset clears at a clock edge reaches a macro write after the clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    up_sync_q <= {up_sync_q[0], core_up_q};
+  end
+
+  assign running = up_sync_q[1];
+
   // Clock gate
-  assign gate_en = hist_en | mem_req | access_valid | update_valid | first_valid | second_valid | write_valid;
+  assign gate_en = hist_en | mem_req | access_valid | update_valid | first_valid | second_valid | write_valid |
+                   ~running;
 
   cdp_clock_gate u_cg_hist (
     .clk         (clk),
@@ -123,8 +146,8 @@ module cdp_hist #(
   );
 
   // Cycle parity, reads on even and writes on odd cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!running) begin
       phase <= 1'b0;
     end else begin
       phase <= ~phase;
@@ -132,15 +155,18 @@ module cdp_hist #(
   end
 
   // Slot owners
+  // An APB write takes a read slot like a read and writes from the second read stage, in the odd cycle that its slot
+  // owns.
   assign read_update = ~phase & update_valid;
-  assign read_access = ~phase & ~update_valid & access_valid & ~access_write;
+  assign serve_access = ~phase & ~update_valid & access_valid;
   assign second_update = second_valid & ~second_access;
-  assign write_access = ~phase & ~second_update & access_valid & access_write;
+  assign second_write = second_valid & second_access & access_write;
 
   // Bank controls
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_en[b] = (read_update & (update_bank == b[0])) | (read_access & (access_bank == b[0])) | (write_valid & (write_bank == b[0]));
+      bank_en[b] = (read_update & (update_bank == b[0])) | (serve_access & ~access_write & (access_bank == b[0])) |
+                   (write_valid & (write_bank == b[0]));
     end
     if (write_valid) begin
       bank_addr = write_addr;
@@ -176,8 +202,8 @@ module cdp_hist #(
   end
 
   // Pair intake
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (!running) begin
       took <= 1'b0;
       update_valid <= 1'b0;
     end else begin
@@ -193,17 +219,17 @@ module cdp_hist #(
     end
   end
 
-  // APB access
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // APB access, counting the read slots that it loses to updates
+  always_ff @(posedge gclk) begin
+    if (!running) begin
       access_valid <= 1'b0;
-      access_age <= '0;
+      access_lost <= '0;
     end else begin
-      access_valid <= mem_req | (access_valid & ~read_access & ~write_access);
+      access_valid <= mem_req | (access_valid & ~serve_access);
       if (mem_req) begin
-        access_age <= '0;
-      end else if (access_valid && !access_age[1]) begin
-        access_age <= access_age + 2'd1;
+        access_lost <= '0;
+      end else if (access_valid && read_update && !access_lost[1]) begin
+        access_lost <= access_lost + 2'd1;
       end
     end
   end
@@ -218,18 +244,18 @@ module cdp_hist #(
   end
 
   // Read stages
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (!running) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid <= read_update | read_access;
+      first_valid <= read_update | serve_access;
       second_valid <= first_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    first_access <= read_access;
+    first_access <= serve_access;
     first_bank <= read_update ? update_bank : access_bank;
     first_addr <= read_update ? update_addr : access_addr;
     second_access <= first_access;
@@ -260,23 +286,19 @@ module cdp_hist #(
   end
 
   // Write stage
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (!running) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= second_update | write_access;
+      write_valid <= second_update | second_write;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (second_update) begin
+    if (second_update || second_write) begin
       write_bank <= second_bank;
       write_addr <= second_addr;
-      write_data <= new_count;
-    end else if (write_access) begin
-      write_bank <= access_bank;
-      write_addr <= access_addr;
-      write_data <= access_wdata;
+      write_data <= second_access ? access_wdata : new_count;
     end
   end
 
@@ -292,7 +314,7 @@ module cdp_hist #(
       mem_ack <= 1'b0;
       miss_strobe <= '0;
     end else begin
-      mem_ack <= (second_valid & second_access) | write_access;
+      mem_ack <= second_valid & second_access;
       miss_strobe <= {1'b0, qualify[0]} + {1'b0, qualify[1]} - {1'b0, take};
     end
   end

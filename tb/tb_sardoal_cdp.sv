@@ -117,6 +117,7 @@ module tb_sardoal_cdp;
   int          single_limit;
   int          pair_limit;
   int          apb_transfers;
+  real         pclk_half_ns;
   longint      deadline_ns;
   bit          finished;
   realtime     clk_rise_ns;
@@ -172,7 +173,7 @@ module tb_sardoal_cdp;
     pclk = 1'b0;
     #(offset_ns);
     forever begin
-      #(PCLK_HALF_NS);
+      #(pclk_half_ns);
       pclk = ~pclk;
     end
   endtask
@@ -2934,6 +2935,154 @@ module tb_sardoal_cdp;
     check_no_loss("coincidence port");
   endtask
 
+  // Histogram pairs beside APB bin accesses
+
+  // Reference pairs of lane ref_lane and lane other every step words, bin 19 of other, while APB reads and writes of
+  // random bins of the other lanes follow each other in both banks. Return the HIST_MISSED step and the accesses.
+  task automatic hist_access_case(int ref_lane, int other, int step, int words, output int missed, output int accesses);
+    bit [31:0] missed_before;
+    bit [31:0] missed_after;
+    int        lanes[2][$];
+    int        lane;
+    int        bin;
+    longint    a;
+
+    // sort the other lanes by bank
+    for (int n = 0; n < LANES; n++)
+      if (n != ref_lane && n != other)
+        lanes[n / 8].push_back(n);
+
+    // schedule the pairs
+    apb_read(REG_HIST_MISSED, missed_before);
+    apb_check(hist_address(other, 19));
+    a = now_word() + 12;
+    for (longint w = a; w < a + words; w += step)
+      hist_pair(ref_lane, other, w, 4, 3);
+
+    // keep the bins busy from the first pair to the last
+    accesses = 0;
+    while (now_word() < a + 6)
+      @(negedge clk);
+    while (now_word() < a + words + 6) begin
+      lane = lanes[accesses % 2][random_range(0, lanes[accesses % 2].size() - 1)];
+      bin = random_range(0, BINS - 1);
+      if (chance(50))
+        apb_write(hist_address(lane, bin), 32'(random32() & 16'hFFFF));
+      else
+        apb_check(hist_address(lane, bin));
+      accesses++;
+    end
+    wait_words(30);
+
+    // count the misses
+    apb_read(REG_HIST_MISSED, missed_after);
+    apb_check(hist_address(other, 19));
+    missed = int'(16'(missed_after[15:0] - missed_before[15:0]));
+    phase($sformatf("a pair every %0d words, lanes %0d and %0d: %0d pairs, %0d bin accesses, HIST_MISSED +%0d", step,
+                    ref_lane, other, (words + step - 1) / step, accesses, missed));
+  endtask
+
+  task automatic test_hist_access();
+    int ref_lane;
+    int other;
+    int missed;
+    int accesses;
+
+    pclk_half_ns = real'(random_range(1000, 1700)) / 100.0 + real'(random_range(1, 9)) / 1000.0;
+    phase($sformatf("pclk period %0.3f ns", 2.0 * pclk_half_ns));
+    setup_random_lanes('1, 7);
+    for (int round = 0; round < 2; round++) begin
+      ref_lane = random_range(0, LANES - 1);
+      other = other_lane(ref_lane);
+      set_ctrl(1'b0, 8, 1'b1, ref_lane);
+      apb_write(hist_address(other, 19), 32'(random_range(0, 40000)));
+      apb_write(REG_HIST_MISSED, 32'h0);
+      wait_words(20);
+
+      phase("pairs every fourth and every third word: none missed");
+      for (int step = 4; step >= 3; step--) begin
+        hist_access_case(ref_lane, other, step, 600, missed, accesses);
+        if (missed != 0)
+          report_error($sformatf("histogram: %0d pairs missed beside %0d bin accesses, a pair every %0d words", missed,
+                                 accesses, step));
+      end
+
+      phase("pairs every second word: at most one missed for each bin access");
+      hist_access_case(ref_lane, other, 2, 600, missed, accesses);
+      if (missed > accesses)
+        report_error($sformatf("histogram: %0d pairs missed beside %0d bin accesses, a pair every 2 words", missed,
+                               accesses));
+    end
+    drain();
+    check_counters();
+    balance_histogram();
+    pclk_half_ns = PCLK_HALF_NS;
+  endtask
+
+  // Reject-mode burst of one-pair and full frames
+
+  // Only the pairs (2c, 2c + 1) are open, at window 15. For r below REJECT_REPEATS, the even lanes rise at sample 15
+  // of word 2r, the odd lanes at sample 0 of word 2r + 1, where lane 2c also rises at sample 15 and lane 2c + 1
+  // follows at sample 0 of word 2r + 2, with c = r mod BUFFERS. A tail of one such pair a word follows. Every event
+  // has exactly one partner, and the traffic keeps to the envelope.
+  localparam int REJECT_REPEATS = (LANES > 12) ? 6 : 8;
+  localparam int REJECT_TAIL = 16;
+
+  task automatic test_reject_burst();
+    bit [PAIRS-1:0] open_pairs;
+    int             frames_before;
+    int             pairs_before;
+    int             dropped_before;
+    int             planned;
+    int             c;
+    longint         a;
+
+    phase("reject mode, window 15, the field of view open on the lane pairs of each buffer");
+    setup_plain_lanes('1);
+    open_pairs = '0;
+    for (int lane = 0; lane < LANES; lane += 2)
+      open_pairs[pair_index(lane, lane + 1)] = 1'b1;
+    for (int f = 0; f < FOV_WORDS; f++)
+      apb_write(REG_FOV0 + 12'(4 * f), 32'(open_pairs >> (32 * f)));
+    set_ctrl(1'b0, 15);
+    wait_words(20);
+    settle_envelope();
+    model.allow_frame_drop = 1'b0;
+
+    phase($sformatf("%0d repetitions of a %0d-pair frame and a one-pair frame, then %0d one-pair frames",
+                    REJECT_REPEATS, BUFFERS, REJECT_TAIL));
+    frames_before = model.frames_expected;
+    pairs_before = model.pairs_expected;
+    dropped_before = model.frames_dropped;
+    a = now_word() + 12;
+    for (int r = 0; r < REJECT_REPEATS; r++) begin
+      c = r % BUFFERS;
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        must_event(lane, 16 * (a + 2 * r) + 15, 1);
+        must_event(lane + 1, 16 * (a + 2 * r + 1), 1);
+      end
+      must_event(2 * c, 16 * (a + 2 * r + 1) + 15, 1);
+      must_event(2 * c + 1, 16 * (a + 2 * r + 2), 1);
+    end
+    for (int k = 0; k < REJECT_TAIL; k++) begin
+      c = (REJECT_REPEATS + k) % BUFFERS;
+      must_event(2 * c, 16 * (a + 2 * REJECT_REPEATS + k) + 15, 1);
+      must_event(2 * c + 1, 16 * (a + 2 * REJECT_REPEATS + k + 1), 1);
+    end
+    planned = REJECT_REPEATS * (BUFFERS + 1) + REJECT_TAIL;
+    drain();
+    expect_envelope("reject burst");
+    if (model.frames_expected - frames_before != 2 * REJECT_REPEATS + REJECT_TAIL ||
+        model.pairs_expected - pairs_before != planned)
+      report_error($sformatf("bench: the reject burst gave %0d frames of %0d pairs, planned %0d of %0d",
+                             model.frames_expected - frames_before, model.pairs_expected - pairs_before,
+                             2 * REJECT_REPEATS + REJECT_TAIL, planned));
+    phase($sformatf("%0d frames of %0d pairs, %0d dropped", model.frames_expected - frames_before, planned,
+                    model.frames_dropped - dropped_before));
+    check_counters();
+    check_no_loss("reject burst");
+  endtask
+
   // Run selection
 
   task automatic run_test(string name);
@@ -2969,6 +3118,8 @@ module tb_sardoal_cdp;
       "counter_reach": test_counter_reach();
       "hist_shared":   test_hist_shared();
       "coinc_port":    test_coinc_port();
+      "hist_access":   test_hist_access();
+      "reject_burst":  test_reject_burst();
       default:        report_error($sformatf("unknown test %s", name));
     endcase
     test_name = saved;
@@ -2985,6 +3136,7 @@ module tb_sardoal_cdp;
     pair_limit = 400;
     model.allow_single_drop = 1'b0;
     model.allow_frame_drop = 1'b1;
+    pclk_half_ns = PCLK_HALF_NS;
   endfunction
 
   initial begin
@@ -3028,6 +3180,7 @@ module tb_sardoal_cdp;
     single_limit = 200;
     pair_limit = 400;
     apb_transfers = 0;
+    pclk_half_ns = PCLK_HALF_NS;
     finished = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
       last_stop[lane] = 0;
