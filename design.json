@@ -60,16 +60,14 @@
       "+test=chain+trim",
       "+test=burst+pair_burst",
       "+test=overload",
-      "+test=multiple+frame_burst",
+      "+test=multiple+frame_burst+reject_burst",
       "+test=disable+reenable",
       "+test=order",
       "+test=resets",
       "+test=registers",
-      "+test=histogram",
+      "+test=histogram+hist_access",
       "+test=backpressure",
-      "+test=random",
-      "+test=hist_access",
-      "+test=reject_burst"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2936,6 +2936,9 @@ module tb_sardoal_cdp;
   endtask
 
   // Histogram pairs beside APB bin accesses
+  // A bin access waits at most for two read slots that updates take, so it ends within 11 pclk cycles at 20 ns
+  // (interface, APB access).
+  localparam int HIST_ACCESS_CYCLES = 11;
 
   // Reference pairs of lane ref_lane and lane other every step words, bin 19 of other, while APB reads and writes of
   // random bins of the other lanes follow each other in both banks. Return the HIST_MISSED step and the accesses.
@@ -2970,6 +2973,9 @@ module tb_sardoal_cdp;
         apb_write(hist_address(lane, bin), 32'(random32() & 16'hFFFF));
       else
         apb_check(hist_address(lane, bin));
+      if (apb_result_cycles > HIST_ACCESS_CYCLES)
+        report_error($sformatf("histogram: bin access took %0d pclk cycles, at most %0d", apb_result_cycles,
+                               HIST_ACCESS_CYCLES));
       accesses++;
     end
     wait_words(30);
