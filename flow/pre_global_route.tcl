@@ -18,7 +18,8 @@ set_global_routing_layer_adjustment Metal5 0.05
 # global route then ran one track over there, with tracks free (run 19). At sixteen lanes the corner lies on a
 # gcell line, and the rule stays.
 source $::env(CDP_FLOW)/outline.tcl
-if {fmod($::cdp_half, $::cdp_gcell) > 0.001} {
+set corner_offset [expr {fmod($::cdp_half, $::cdp_gcell)}]
+if {$corner_offset > 0.001 && $corner_offset < $::cdp_gcell - 0.001} {
   set clock_port_net [$::cdp_block findNet clk]
   $clock_port_net setNonDefaultRule NULL
   puts "global route: clk leaves the corner's gcell without the root rule"
