@@ -12,15 +12,12 @@ set_global_routing_layer_adjustment Metal4 0.05
 # had free tracks there.
 set_global_routing_layer_adjustment Metal5 0.05
 
-# Route the clock port's net without the root's wide spacing where the notch cuts the corner's gcell
-# The clk pin sits at the notch's inner corner. Where that corner falls inside a gcell, the notch takes two
-# thirds of the gcell's upright tracks, and the root rule's double spacing took two of the five left. The first
-# global route then ran one track over there, with tracks free (run 19). At sixteen lanes the corner lies on a
-# gcell line, and the rule stays.
-source $::env(CDP_FLOW)/outline.tcl
-set corner_offset [expr {fmod($::cdp_half, $::cdp_gcell)}]
-if {$corner_offset > 0.001 && $corner_offset < $::cdp_gcell - 0.001} {
-  set clock_port_net [$::cdp_block findNet clk]
-  $clock_port_net setNonDefaultRule NULL
-  puts "global route: clk leaves the corner's gcell without the root rule"
-}
+# Route the clock port's net without the root's wide spacing
+# The clk pin sits at the notch's inner corner, and its net runs from there through the crowded rows north-east of
+# the corner to the root buffer. At twelve lanes the corner falls inside a gcell, the notch takes two thirds of that
+# gcell's upright tracks, and the rule's double spacing took two of the five left, so the first global route ran one
+# track over there. At sixteen lanes the net crossed the gcells north-east of the corner that the repairs then left
+# one to five tracks over. Without the rule on this one net both levels end global route with no edge over (run 19).
+set clock_port_net [[ord::get_db_block] findNet clk]
+$clock_port_net setNonDefaultRule NULL
+puts "global route: clk leaves the corner without the root rule"
