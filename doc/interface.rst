@@ -8,7 +8,8 @@ free. The pipeline behind these rules is described in the Sardoal-CDP specificat
 Ports
 -----
 
-``LANES`` is 12. Port order in the module header is the order of this table.
+``LANES`` is 12 or 14 in ``sardoal_cdp`` and 16 in ``sardoal_cdp16``, and ``PAIRS = LANES(LANES - 1)/2`` is the
+number of lane pairs. Port order in the module header is the order of this table.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, up to 50 MHz, asynchronous to ``clk``. It may stop while no access is open
    * - ``presetn``
      - in
      - 1
@@ -219,7 +220,9 @@ Single record
 Single records leave in order of time ``t``. The order of records with equal ``t`` is free. The order holds as long as
 no record stays in the block for more than 2\ :sup:`21` words (15.4 ms), for example while ``single_ready`` is held
 low. When the oldest held record reaches an age of 2\ :sup:`20` words, ``STATUS.AGE`` is set, and from then on the
-order of records older than 2\ :sup:`21` words is not specified.
+order of records older than 2\ :sup:`21` words is not specified. The bit is set in the cycle in which that record
+reaches the age, so a write of 1 clears it even while the record is still held, and another record that reaches the
+age later can set it again.
 
 Lanes ``2b`` and ``2b + 1`` share buffer ``b`` of 256 records. No record is dropped while the traffic keeps to the
 envelope: in any ``n`` consecutive aligned words, the events of all lanes, plus one for every word in which both lanes
@@ -275,7 +278,7 @@ of pairs inside a frame is free. ``FRAME`` counts the frames that were kept, fro
 
 In reject mode no frame is dropped while the traffic keeps to the envelope of `Single record`_ and ``coinc_ready`` is
 held high. In flag mode, where one event can be in several pairs, frames can be dropped inside the envelope. The frame queue holds at least
-one full frame of 66 pairs, the pairs of a 12-fold multiple. A frame that finds the queue full is dropped whole,
+one frame of any size, up to ``3 PAIRS`` pairs. A frame that finds the queue full is dropped whole,
 counted in ``PAIR_DROPS``, and sets ``STATUS.PLOST``. Behind the frame queue, the coincidence buffer holds 512
 records. With ``coinc_ready`` held high and records waiting in that buffer, the port delivers one record a cycle,
 except in cycles in which the queue writes two records into the buffer during a burst.
@@ -295,12 +298,15 @@ adds one to bin ``u - t + 16`` of lane ``j``, where ``t`` is the reference event
 16 bits and stop at 65,535. The histogram takes at most one pair in any two consecutive cycles. A pair that comes while
 the previous one is being added is not binned and is counted in ``HIST_MISSED``. Up to two pairs can come in one
 cycle, and which of them is binned, as well as the cycle in which a pair comes, is free. The bins plus ``HIST_MISSED``
-therefore add up to the pairs offered, as long as no bin is full. Reset does not clear the bins. Clear them by APB
-writes with ``HIST_EN`` at 0.
+therefore add up to the pairs offered, as long as no bin is full. Pairs of a dropped frame are neither binned nor
+counted in ``HIST_MISSED``. Reference pairs that each make up a frame of their own, at least two words apart, are all
+binned when each of these frames finds the frame queue empty and no bin is accessed. Reset does not clear the bins.
+Clear them by APB writes with ``HIST_EN`` at 0.
 
 An APB write to a bin and an update of the same bin within four cycles of each other leave either the written value
-or the update's result, and the order is free. APB reads of bins are always served, and return a value that the bin
-held during the access.
+or the written value plus one, and the order is free. APB reads of bins are always served, and return a value that
+the bin held during the access. While pairs come every second cycle, an APB access to a bin can cost one pair, which
+is counted in ``HIST_MISSED``.
 
 Registers
 ---------
@@ -320,7 +326,7 @@ Access to an address that is not listed ends with ``pslverr`` and has no effect,
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CDC010C
+     - 0x5CDC010C at 12 lanes, 0x5CDC010E at 14, 0x5CDC0110 at 16
      - [31:16] 0x5CDC, [15:8] version 1, [7:0] ``LANES``
    * - 0x004
      - ``CTRL``
@@ -331,17 +337,27 @@ Access to an address that is not listed ends with ``pslverr`` and has no effect,
      - ``LANE_EN``
      - RW
      - 0
-     - [11:0] lane enables
+     - [LANES-1:0] lane enables
    * - 0x00C
      - ``STATUS``
      - W1C
      - 0
      - [0] ``AGE``, [1] ``SLOST``, [2] ``PLOST``. Writing 1 clears a bit. A bit that is set and cleared in one cycle stays set
-   * - 0x010 to 0x018
-     - ``FOV0`` to ``FOV2``
+   * - 0x010, 0x014
+     - ``FOV0``, ``FOV1``
      - RW
-     - all ones
-     - Bit ``b`` of ``FOVn`` is pair index ``32n + b``. ``FOV2`` has bits [1:0] only
+     - 0xFFFFFFFF
+     - [31:0] field-of-view mask. Bit ``b`` of ``FOVn`` is pair index ``32n + b``
+   * - 0x018
+     - ``FOV2``
+     - RW
+     - 0x00000003 at 12 lanes, 0x07FFFFFF at 14, 0xFFFFFFFF at 16
+     - [1:0] at 12 lanes, [26:0] at 14, [31:0] at 16
+   * - 0x01C
+     - ``FOV3``
+     - RW
+     - 0x00FFFFFF
+     - [23:0]. Listed at 16 lanes only
    * - 0x020
      - ``PAIR_DROPS``
      - RC
@@ -383,7 +399,8 @@ Access to an address that is not listed ends with ``pslverr`` and has no effect,
      - not reset
      - [15:0] bin ``b`` of lane ``j``
 
-RC counters are read-only and clear on any write. A write wins over an increment in the same cycle. ``EVENTS`` counts
+RC counters are read-only and clear on any write. A write wins over an increment in the same cycle. A write to ``ID``
+or ``WORD_COUNT`` has no effect and ends without ``pslverr``. ``EVENTS`` counts
 the events that reach the coincidence matrix, so an event that is still in the coarse delay when its lane is disabled
 is not counted. Counters and ``STATUS`` belong to the core domain and are reset by ``rst_n``.
 
@@ -391,8 +408,8 @@ Register writes
 ---------------
 
 A write to ``CTRL``, ``LANE_EN``, ``FOV`` or ``LANE_CFG`` takes effect in one cycle of ``clk`` during the APB access,
-before ``pready`` rises. An event whose processing spans that cycle may see either setting. Keep a lane quiet for 16
-words before and after a change that concerns it.
+before ``pready`` rises. An event whose processing spans that cycle may see either setting. Keep a lane free of rising
+transitions for 16 words before and after a change that concerns it.
 
 A disabled lane gives no events and no records, and its counters stop. An event that is still in the coarse delay when
 its lane is disabled is discarded. When the lane is enabled again, the first word that it captures serves only as
@@ -406,7 +423,10 @@ APB access
 
 ``sardoal_cdp`` is an APB slave with wait states. An access starts when ``psel`` is high. The slave captures
 ``paddr``, ``pwrite`` and ``pwdata`` at that edge and holds them, then raises ``pready`` with ``penable`` high once the
-core has served the access. A normal access takes about six ``pclk`` cycles. The address and data must stay stable
+core has served the access. At 50 MHz a register access takes at most 7 ``pclk`` cycles from its setup phase to the
+cycle with ``pready``, or 9 when it starts as the core leaves reset. A bin access takes at most 9 cycles, and up to 11
+while the histogram bins reference pairs, because an update that comes first takes the read slot that the access waits
+for. These are the longest accesses in the testbench's runs at ``pclk`` 20 ns. The address and data must stay stable
 from the setup phase to the end of the access, as APB requires.
 
 Resets
@@ -433,7 +453,8 @@ Resets
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and acts on APB requests only after
 it has seen the request low once. The APB side learns of it up to three ``pclk`` cycles later. An access that starts
-in the first cycle after ``rst_n`` rises therefore either ends with ``pslverr`` and no effect, or is served normally.
+at one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with ``pslverr`` and has no effect, and
+one that starts at the fourth can. A later access is served normally.
 The APB domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. An access that is in its
 setup or access phase then is served normally, and ``pready`` stays low until it is.
 
