@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(ORFS_ARGS)
 export CDP_SDC := $(SDC)
 
-.PHONY: released-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs apb-bench queue-bound
+.PHONY: recorded-netlist eco-changes-case synth floorplan place flow-ci equivalence early check-floorplan bench lint test-checks ci signoff-ci merge-bench pair-bench bench-four-state xcheck mutant-proofs apb-bench queue-bound
 
 # Synthesis
 # The RTL is copied first, so that the equivalence check proves the netlist against the text it came from.
@@ -111,10 +111,10 @@ check-floorplan: place
 test-checks: place
 	CDP_BUILD_DIR=$(B) CDP_TOP=$(TOP) CDP_ORFS="$(ORFS)" CDP_PROVE="$(PROVE_EQUIVALENT)" bash tests/cases/run_cases.sh
 
-# Twelve-lane netlist against the release
-# The production stepping's ECO, the record and the frozen checks rest on the released netlist, so a change
-# made for another lane count must leave it as it is. The same check must fail on a copy with one cell renamed.
-released-netlist: synth
+# Twelve-lane netlist against the one that the signed-off layout was built from
+# The production stepping's ECO, the record and the frozen checks rest on that netlist, so a change made for
+# another lane count must leave it as it is. The same check must fail on a copy with one cell renamed.
+recorded-netlist: synth
 	python3 scripts/check_netlist.py --reference tests/netlist/sardoal_cdp.sha256 --folder $(B)/synth
 	@mkdir -p $(B)/netlist_case
 	sed '0,/^  sg13g2_/s/^  sg13g2_\([a-z0-9_]*\) /  sg13g2_\1 renamed_/' $(B)/synth/sardoal_cdp.v > $(B)/netlist_case/sardoal_cdp.v
@@ -191,7 +191,7 @@ signoff-ci:
 	signoff run signoff/sardoal_cdp.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # Continuous integration
-ci: lint merge-bench pair-bench apb-bench queue-bound mutant-proofs signoff-ci flow-ci released-netlist test-checks eco-changes-case drc-extra-case
+ci: lint merge-bench pair-bench apb-bench queue-bound mutant-proofs signoff-ci flow-ci recorded-netlist test-checks eco-changes-case drc-extra-case
 
 # The ECO's change count on the placed layout: equal to itself, and failing with one cell moved 20 um
 eco-changes-case: place

@@ -3,8 +3,9 @@ Sardoal-CDP design review
 
 The plan was reviewed once before design work, against the requirements alone. Each finding below gives its failing
 case, the fix that the specification now carries, and the test or run that covers it. The last column says whether
-that test or run exists in the repository now. Every bench run named here passed in the full sign-off of run 06
-(commit 0594707).
+that test or run exists in the repository now. Every bench run named in R1 to R19 passed in the full sign-off of run
+06 (commit 0594707). R20 to R22 are faults of the RTL found later, by directed simulation at the ports and by reading
+the reset crossings, and their bench runs passed in the full sign-off of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +241,43 @@ derivative's size, the pin registers' hold and the twelve-lane netlist that the 
      - high
      - A sixteen-lane change that leaves the twelve-lane netlist equivalent but not identical rebuilds a different routed
        base, so the ECO script's edits, the record and the production stepping's frozen checks no longer hold.
-     - The twelve-lane synthesized netlist stays identical to release 1.2's, file for file, and CI compares it. The
-       derivative's one RTL change, the frame queue's depth taken from ``LANES`` (17 slots at 16 lanes, after the
-       testbench's ``deepest`` run dropped a frame with 15), leaves it identical.
-     - ``make released-netlist`` in CI, which also fails on a copy with one cell renamed and passes after the queue
-       change, and ``make signoff`` reproducing both twelve-lane records (run 15, before that change; run 17, after it
-       and after the derivative's flow changes, with both DEFs bit for bit the same).
+     - The twelve-lane synthesized netlist stays identical, file for file, to the one that the signed-off layout was
+       built from, and CI compares it. A change of the RTL for any lane count therefore comes with a new layout of
+       both steppings and a new reference, as the repairs of R20 to R22 did.
+     - ``make recorded-netlist`` in CI, which also fails on a copy with one cell renamed, and ``make signoff``
+       rebuilding both twelve-lane layouts from the reference's RTL.
      - yes
+   * - R20
+     - high
+     - Reject mode, 12 lanes, pairs (0,1), (2,3) to (10,11), ``WINDOW`` 15. Eight times over, six pairs reach from one
+       word into the next, and one more pair follows, then one pair a word. Each six-pair frame behind a one-pair frame
+       leaves in four cycles, and 17 frames wait inside the envelope, so the 15-slot queue dropped two frames with
+       ``coinc_ready`` high. The same burst with eight-pair frames filled the 17-slot queue at 16 lanes.
+     - The queue's depth comes from an exhaustive search of its drain rules against the envelope, 17 slots at 12 lanes
+       and 20 at 14 and 16 (specification, Coincidence records).
+     - ``make queue-bound`` in CI, which fails with one slot less, and bench run ``test=reject_burst`` at 12 and 16
+       lanes.
+     - yes
+   * - R21
+     - medium
+     - ``HIST_EN`` 1, a reference pair every third or fourth word, and bin reads of other lanes now and then. A waiting
+       bin access held pairs off after two cycles, whether or not an update had taken its slot, and in the cycle that
+       served it, so 16 to 24 of 300 pairs were missed.
+     - A bin access counts only the read slots that updates take from it, holds pairs off after two such losses until
+       it is served, and never in the serving cycle, so it costs at most one pair.
+     - Bench run ``test=hist_access``: pairs every 4, 3 and 2 words beside bin reads and writes in both banks, no miss
+       at 4 and 3 words, at most one an access at 2.
+     - yes
+   * - R22
+     - high
+     - ``rst_n`` falls a few hundred picoseconds before the ``pclk`` edge that answers a served read. The request flop
+       clears at once, so the edge can leave ``busy_q`` and ``pready_q`` both low and the bus hangs, and the read data
+       held in the core is cleared as the APB side loads it. At a ``clk`` edge of a bin write, the same reset clears
+       the flops that drive the histogram macros.
+     - The APB response reads a copy of the request that only ``presetn`` resets, the held response has no reset, and
+       the histogram's macro controls are cleared synchronously from the core reset retimed to ``clk``.
+     - APB unit bench (``make apb-bench``), which forces the response flops to every mix of values such an edge can
+       leave. The histogram side has no failing test, because the race needs skew between paths that zero-delay
+       simulation lacks, and sign-off's crossing check, with the ``rst_n`` waiver now limited to the synchronizers,
+       does not judge a reset's assertion into flops that it does not clear.
+     - APB side yes, histogram side no

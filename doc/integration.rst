@@ -268,42 +268,42 @@ and its slack for each bit ``interface_bits.txt``, both in ``build/flow/handoff/
      - Setup, worst bit
    * - First
      - ``slow_1p08V_125C``
-     - +1.370
-     - ``smp_word[0]``
-     - +1.846
-     - ``smp_word[155]``
+     - +1.291
+     - ``smp_word[150]``
+     - +1.638
+     - ``smp_word[181]``
    * - First
      - ``typ_1p20V_25C``
-     - +0.900
-     - ``smp_word[0]``
-     - +3.516
-     - ``smp_word[139]``
+     - +0.853
+     - ``smp_word[150]``
+     - +3.405
+     - ``smp_word[181]``
    * - First
      - ``fast_1p32V_m40C``
-     - +0.595
-     - ``smp_word[32]``
-     - +4.603
-     - ``smp_word[139]``
+     - +0.559
+     - ``smp_word[142]``
+     - +4.539
+     - ``smp_word[177]``
    * - Production
      - ``slow_1p08V_125C``
-     - +1.350
-     - ``smp_word[0]``
-     - +1.846
-     - ``smp_word[155]``
+     - +1.276
+     - ``smp_word[154]``
+     - +1.638
+     - ``smp_word[181]``
    * - Production
      - ``typ_1p20V_25C``
-     - +0.880
-     - ``smp_word[0]``
-     - +3.516
-     - ``smp_word[139]``
+     - +0.837
+     - ``smp_word[148]``
+     - +3.405
+     - ``smp_word[181]``
    * - Production
      - ``fast_1p32V_m40C``
-     - +0.575
-     - ``smp_word[32]``
-     - +4.603
-     - ``smp_word[139]``
+     - +0.544
+     - ``smp_word[148]``
+     - +4.539
+     - ``smp_word[177]``
 
-These figures come from the views of run 15 (release 1.3), whose layouts are those of release 1.2. The check takes the
+These figures come from the views of run 19. The check takes the
 clock at the block's ``clk`` pin with no transition, because the sampler view gives its ``clk`` output none. With a
 clock slew of 0.30, 0.22 and 0.16 ns at that pin the block's worst hold time rises by about 0.14, 0.09 and 0.055 ns,
 so allow for that much less hold margin if the sampler's clock edge is slower than ideal.
@@ -327,10 +327,9 @@ through TopVia2 onto the straps.
      - TopMetal1, upright, 2.2 um wide, every 151.2 um from x = 98.18 um, over the L only, and a short strap at
        x = 2,088.84 um between y = 1,674.32 and 2,098.12 um
 
-The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.126% on
-``VDD`` and 0.153% on ``VSS`` (sign-off of run 13, first stepping). The chip's grid down to the block's pins can
-therefore take up to 2.87% on ``VDD`` and 2.84% on ``VSS``. The block drew 56.9 mW on the workload in the same run,
-and run 13 gives the production stepping's figures too.
+The chip's static drop budget is 3% of the supply. The block's own grid, fed at its TopMetal1 pins, drops 0.146% on
+``VDD`` and 0.180% on ``VSS`` (sign-off of run 19, both steppings). The chip's grid down to the block's pins can
+therefore take up to 2.85% on ``VDD`` and 2.82% on ``VSS``. The block drew 56.8 mW on the workload in the same run.
 
 Fill
 ----
@@ -348,7 +347,7 @@ asynchronously and released through synchronizers inside the block. In test mode
 
 The insertion delay runs from the clock pin to the clock pins of the edge-triggered registers and of the SRAMs, with an
 ideal edge at the pin and without derates. It is the least early and the greatest late arrival over the sinks. The
-flow keeps the SRAM clock pins ahead of the registers' mean, and the earliest is 0.625 ns behind the ``clk`` pin at
+flow keeps the SRAM clock pins ahead of the registers' mean, and the earliest is 0.545 ns behind the ``clk`` pin at
 the slow corner.
 
 .. list-table::
@@ -361,22 +360,22 @@ the slow corner.
      - ``typ_1p20V_25C`` min / max (ns)
      - ``fast_1p32V_m40C`` min / max (ns)
    * - ``clk``
-     - 9,159 registers
-     - 1.378 / 1.577
-     - 0.879 / 1.007
-     - 0.591 / 0.686
+     - 9,546 registers
+     - 1.280 / 1.505
+     - 0.825 / 0.972
+     - 0.556 / 0.672
    * - ``clk``
      - 16 SRAM clock pins
-     - 0.623 / 1.307
-     - 0.419 / 0.834
-     - 0.291 / 0.579
+     - 0.545 / 1.277
+     - 0.352 / 0.818
+     - 0.246 / 0.560
    * - ``pclk``
-     - 90 registers
-     - 0.364 / 0.370
-     - 0.236 / 0.243
-     - 0.166 / 0.176
+     - 91 registers
+     - 0.361 / 0.373
+     - 0.232 / 0.241
+     - 0.162 / 0.170
 
-These figures come from the views of both steppings of run 13, which give the same table.
+These figures come from the views of both steppings of run 19, which give the same table.
 
 Port timing at the clock pins
 -----------------------------
@@ -390,8 +389,8 @@ The other ports are budgeted against the mean clock arrival at the block's regis
 For the chip, the same budgets count from the rising edge at the block's ``clk`` or ``pclk`` pin. An input must arrive
 no later than the max figure and must not change before the min figure after that edge. For an output, the block
 meets an output delay up to the max figure against the edge at the pin, and the output does not change before the min
-figure, negated, after that edge. The reference register sits 1.466, 0.934 and 0.634 ns behind the ``clk`` pin and
-0.368, 0.240 and 0.169 ns behind the ``pclk`` pin (slow, typical, fast).
+figure, negated, after that edge. The reference register sits 1.396, 0.885 and 0.598 ns behind the ``clk`` pin and
+0.368, 0.239 and 0.168 ns behind the ``pclk`` pin (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
@@ -418,41 +417,42 @@ figure, negated, after that edge. The reference register sits 1.466, 0.934 and 0
      - ``clk``
      - register
      - 0.00 / 3.70
-     - 1.466 / 5.166
-     - 0.934 / 4.634
-     - 0.634 / 4.334
+     - 1.396 / 5.096
+     - 0.885 / 4.585
+     - 0.598 / 4.298
    * - ``single_valid``, ``single_data``, ``coinc_valid``, ``coinc_data``, ``trig_vec``, ``scan_out[6:0]``
      - out
      - ``clk``
      - register
      - 0.00 / 3.70
-     - -1.466 / 2.234
-     - -0.934 / 2.766
-     - -0.634 / 3.066
+     - -1.396 / 2.304
+     - -0.885 / 2.815
+     - -0.598 / 3.102
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``scan_in[7]``
      - in
      - ``pclk``
      - register
      - 0.00 / 8.00
      - 0.368 / 8.368
-     - 0.240 / 8.240
-     - 0.169 / 8.169
+     - 0.239 / 8.239
+     - 0.168 / 8.168
    * - ``prdata``, ``pready``, ``pslverr``, ``scan_out[7]``
      - out
      - ``pclk``
      - register
      - 0.00 / 8.00
      - -0.368 / 7.632
-     - -0.240 / 7.760
-     - -0.169 / 7.831
+     - -0.239 / 7.761
+     - -0.168 / 7.832
 
 The table is for the functional mode. In the test modes both clocks run at 40 ns, and the scan ports have 10 ns
 against the register in place of 3.7 and 8 ns. ``smp_word`` keeps the same budget from the ``clk`` pin, because the
 tester's clock reaches the same pin.
 
-The timing views show what the block needs at its pins. At ``smp_word`` the worst bit has a hold time of -0.840,
--0.513 and -0.350 ns against the ``clk`` edge at the pin (slow, typical, fast), so a word may change at that edge, and
-a setup time of 2.134, 1.304 and 0.847 ns (read-back of both steppings' views, run 15). The margins that the
+The timing views show what the block needs at its pins. At ``smp_word`` the worst bit has a hold time of -0.761,
+-0.465 and -0.314 ns against the ``clk`` edge at the pin (slow, typical, fast; -0.766, -0.469 and -0.319 ns in the
+production stepping), so a word may change at that edge, and a setup time of 2.342, 1.415 and 0.911 ns (read-back of
+both steppings' views, run 19). The margins that the
 sampler's launch leaves against them come from the interface check in `Interface margins`_. Releases 1.0 and 1.1 timed
 the words from the registers' mean clock arrival, and the interface check fails on release 1.1's block view by 0.480,
 0.256 and 0.203 ns of hold (design review R16).
@@ -473,7 +473,7 @@ handoff`` writes its views into ``build/cdp16/handoff/base/`` under the names ``
 above, and its sampler view is ``views/sige_sampler16/``. These views come from a first pass, and are meant for floor
 planning and for timing the interface, not for tape-out.
 
-The interface check on the views of run 18 passed at three corners with 60 ps of hold uncertainty:
+The interface check on the views of run 19 passed at three corners with 60 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -482,16 +482,16 @@ The interface check on the views of run 18 passed at three corners with 60 ps of
      - Hold slack (ns), worst bit
      - Setup slack (ns), worst bit
    * - ``slow_1p08V_125C``
-     - +1.198, ``smp_word[252]``
-     - +1.250, ``smp_word[254]``
+     - +1.119, ``smp_word[212]``
+     - +1.649, ``smp_word[157]``
    * - ``typ_1p20V_25C``
-     - +0.781, ``smp_word[252]``
-     - +3.171, ``smp_word[254]``
+     - +0.748, ``smp_word[212]``
+     - +3.397, ``smp_word[233]``
    * - ``fast_1p32V_m40C``
-     - +0.514, ``smp_word[252]``
-     - +4.373, ``smp_word[254]``
+     - +0.496, ``smp_word[246]``
+     - +4.512, ``smp_word[233]``
 
-The registers clock 1.648 to 2.098 ns after the ``clk`` pin at slow (0.698 to 0.890 ns at fast), and the worst word
-bit has a setup time of 2.730 ns at the pin at slow. A word must then arrive within 4.40 ns of the clock edge, and the
-sampler's latest launch, 3.15 ns with its derate, leaves the 1.250 ns above. The TopMetal1 straps of the derivative
+The registers clock 1.503 to 1.801 ns after the ``clk`` pin at slow (0.657 to 0.826 ns at fast), and the worst word
+bit has a setup time of 2.331 ns at the pin at slow. A word must then arrive within 4.80 ns of the clock edge, and the
+sampler's latest launch, 3.15 ns with its derate, leaves the 1.649 ns above. The TopMetal1 straps of the derivative
 are set so that the notch's east edge lies midway between two of them; the abstract gives their places.

@@ -177,9 +177,9 @@ counted events beyond them, and frames of one pair a word then wait behind the b
 tail of one pair a word keep 17 frames waiting.
 
 In flag mode a chain of partners in one word gives up to 11 pairs from 12 events with no lane owning two, and absorbing such
-bursts would need about 30 slots, so flag mode absorbs only bursts with fewer pairs. The queue takes about 13,000
-cells, of which 3,400 are flip-flops, and is the reason the block grew from about 35,000 to 45,800 cells before the
-outline was locked.
+bursts would need about 30 slots, so flag mode absorbs only bursts with fewer pairs. At 15 slots the queue took
+about 13,000 cells, of which 3,400 were flip-flops, and it is the reason the block grew from about 35,000 to 45,800
+cells before the outline was locked.
 
 The coincidence buffer uses two single-port 256x64 banks in ping-pong by address parity. It takes one or two records a
 cycle, and two records go to both banks at once. Writes take precedence over reads, so while the queue sends two
@@ -195,7 +195,11 @@ the coincidence buffer. When two qualifying pairs come in one cycle, the first o
 and the other is counted as missed. Bank 0 holds lanes 0 to 7 and bank 1 lanes 8 to 11. Each 256x16 macro holds 8 lanes of 32
 bins of 16 bits, which is why ``LANES`` stops at 16. Reads take even cycles and writes odd cycles, so one pair is binned in
 any two cycles, and a bypass covers a bin that is still being written. APB reads and writes of the bins use the free
-slots. This is the only memory that you can test through the APB.
+read slots, and a write goes to the macro from the second read stage in its slot's odd cycle. An access counts the read
+slots that updates take from it, and after two it holds new pairs off until it is served, never in the cycle that
+serves it, so it costs at most one pair, and only while pairs come every second cycle. The flops that drive the
+macros' enable, write enable and address are cleared synchronously from the core reset retimed to ``clk``, so that a
+reset never cuts a bin write short. This is the only memory that you can test through the APB.
 
 Memories
 --------
@@ -243,7 +247,10 @@ Configuration and counters live in the ``clk`` domain. ``cdp_apb`` holds the add
 flip-flops and raises a request level, which ``cdp_sync`` brings into ``clk``. The core answers with an acknowledge
 level, in a four-phase handshake that either reset returns to idle. A core-in-reset level, set asynchronously by
 ``rst_n`` and released through a synchronizer in ``pclk``, lets ``cdp_apb`` end any access at once with ``pslverr``
-while the core is in reset. After its own reset the core acts on a request only once it has seen the request low, so a
+while the core is in reset. The response logic sees the core reset only through that level. It reads a copy of the
+request level that only ``presetn`` resets, while the level sent to the core is also cleared by ``rst_n`` at once, and
+the read data and error that the core holds for the APB side have no reset. After its own reset the core acts on a
+request only once it has seen the request low, so a
 request left high across a core reset is never replayed. The held words are not reset by ``presetn`` and change only
 in a new setup phase. Only the request, acknowledge and core-in-reset levels cross through synchronizers. The held
 words cross as qualified data under a maximum delay of one core period.
@@ -350,7 +357,7 @@ pin edge toward their logic. Signals route on Metal1 to Metal5.
 
 The outline follows from the area at 53% starting utilization over the L, and it is locked at RTL freeze. The side
 ``S`` is derived in one place in the flow (``flow/size_outline.py``) from the synthesized netlist, as the largest of
-three sides rounded up to 50 um:
+three sides rounded up to a whole micrometre:
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +378,10 @@ three sides rounded up to 50 um:
      - 1,989 um
 
 The L core of side ``S`` is the square less 10.08 um margins, less the notch of ``S/2 + 2`` um. The area rule binds, so
-``S`` = 2,150 um, and the die takes 4,622,500 um\ :sup:`2` (``die_area_um2``). At that side the cells and macros fill
-51.1% of the L core before the clock tree and repair. The sampler's black-box view is generated for the same side.
+``S`` = 2,112 um, and the die takes 4,460,544 um\ :sup:`2` (``die_area_um2``), the outline that the specification's
+limits lock. At that side the cells and macros of the frozen RTL fill 53.0% of the L core before the clock tree and
+repair. The repaired RTL of run 19, with the deeper frame queue (design review R20), would call for 2,134 um at 53%,
+and it fills 54.1% of the locked outline. The sampler's black-box view is generated for the same side.
 
 Power grid
 ----------
@@ -408,13 +417,15 @@ correct for every even ``LANES`` from 12 to 16, and ``LANES`` stops at 16, becau
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 14b0dcb, with the outline derived from it in `Floorplan`_: ``S`` = 2,150 um and
-``die_area_um2`` = 4,622,500. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing
+The RTL is frozen at commit 14b0dcb, with the outline derived from it in `Floorplan`_: ``S`` = 2,112 um and
+``die_area_um2`` = 4,460,544. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing
 test, and the commit that makes it names that reason.
 
 The frozen RTL (commit 14b0dcb) synthesizes to 45,771 cells, 43,446 without buffers and ties, with 9,249 flip-flops,
 under the specification's ceiling of 62,000 cells. The frame queue that absorbs the envelope's frame bursts (design
-review R14) takes about 13,000 of them.
+review R14) takes about 13,000 of them. The repaired RTL of run 19 synthesizes to 47,686 cells, 45,045 without
+buffers and ties, with 9,637 flip-flops. The two slots that design review R20 adds to the queue account for about
+1,900 of the increase.
 
 Testbench at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -430,8 +441,8 @@ At 16 lanes every lane can fire for 5 words inside the envelope, against 7 at 12
 pairs of a 16-fold multiple in flag mode to arrive complete, sends frames in full form whose pairs all lie on one
 lowest lane, and fills the coincidence buffer while ``coinc_ready`` is low. ``upper_bank`` bins pairs of lanes 8 to 15
 in the second histogram bank, and bins pairs of one address two words apart in either bank order and twice in each
-bank. ``deepest`` plays the deepest reject-mode frame queue that the search finds with ``--lanes 16``, 16 waiting frames
-at the envelope's limit, which the 17-slot queue keeps without a drop.
+bank. ``deepest`` plays a reject-mode burst at the envelope's limit that keeps 16 frames waiting, found by an earlier
+beam search (``tests/pair_path/deepest_search.py --lanes 16``), and the queue keeps it without a drop.
 
 The other four cases check rules that hold at either lane count. ``coinc_port`` requires the coincidence port to miss
 no more cycles than there are frames of two pairs while a backlog drains. ``reset_pulse`` pulses ``rst_n`` low for 1 to
@@ -439,6 +450,12 @@ no more cycles than there are frames of two pairs while a backlog drains. ``rese
 ``counter_reach`` takes every lane's ``EXTRA`` counter past bit 14. ``hist_shared`` requires a reference pair to be
 binned when it shares its cycle with a pair of other lanes, and reads bins while reference pairs come every word. You
 can run every case except ``deepest`` at 12 lanes as well.
+
+Two runs at both lane counts cover the repairs of design review R20 and R21. ``reject_burst`` plays the reject-mode
+burst of R20, six-pair frames at 12 lanes and eight-pair frames at 16, each behind a one-pair frame, then one pair a
+word, and requires every frame delivered with ``PAIR_DROPS`` at 0. ``hist_access`` sends reference pairs every fourth,
+third and second word while APB reads and writes of other lanes' bins follow each other in both banks, with ``pclk``
+drawn from 20 to 34 ns. It requires no miss at four and three words and at most one miss for each access at two.
 
 Provisions for the late change
 ------------------------------

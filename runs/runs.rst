@@ -175,3 +175,21 @@ Runs
      - none before detailed routing
      - 0
      - 2,519,526 (1,506,778 cells, 1,012,748 macros)
+   * - `r19 <r19_repair.rst>`_
+     - d0a9a3e record, layout scripts to 0aa0c54 (RTL 1283c4c, repaired)
+     - frame queue depth, histogram slots and reset crossings repaired; both steppings laid out again and SIGNOFF PASS with ``--record`` from a clean clone
+     - +0.937 (both)
+     - 0
+     - +0.082 (40 ps), +0.068 (60 ps); words +0.544 fast at the interface
+     - none, first route and every repair
+     - 0
+     - 1,902,878 (1,082,663 cells, 820,215 macros)
+   * - `r19 <r19_repair.rst>`_
+     - 0aa0c54 (sixteen-lane derivative)
+     - the same repairs laid out at 16 lanes; SIGNOFF PASS with ``--record`` from a clean clone, the project's floorplan check fails (293 read flops over 100 um from their pins)
+     - +0.289
+     - 0
+     - +0.057 (60 ps); words +0.496 fast at the interface
+     - none before detailed routing
+     - 0
+     - 2,584,459 (1,571,711 cells, 1,012,748 macros)

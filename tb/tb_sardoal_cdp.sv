@@ -2581,9 +2581,9 @@ module tb_sardoal_cdp;
     balance_histogram();
   endtask
 
-  // R14 at 16 lanes: the deepest frame queue inside the envelope
+  // R14 at 16 lanes: a deep frame queue inside the envelope
 
-  // Frames of the deepest reject-mode queue that the frame queue search (tests/pair_path/deepest_search.py) finds with
+  // Frames of the deepest reject-mode queue that the beam search (tests/pair_path/deepest_search.py) finds with
   // 16 events a word, a second event in a buffer counted beyond eight and a pair weight of 23/6: 26 frames, 16 of them
   // waiting at once, 128 counted events over the words. Every pair lies on one of eight lane pairs (2b, 2b + 9 mod 16),
   // the only pairs that the field of view leaves open, and the lanes of each word keep the counted events at that
