@@ -5,9 +5,10 @@ beside the block hands over one 16-sample word per lane and cycle. The block fin
 word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a programmable window, validates the pairs,
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
 level, `sardoal_cdp`, of about 47,700 cells, shaped as an L around the sampler. A sixteen-lane derivative,
-`sardoal_cdp16`, is laid out and signed off at its frozen outline (run 19), not yet released.
+`sardoal_cdp16`, is laid out at its frozen outline and passes the sign-off command, with the project's floorplan check
+still open (run 19); it is not released.
 
-The block comes in two steppings. The first stepping is laid out from the frozen RTL. The production
+The block comes in two steppings. The first stepping is laid out from the RTL. The production
 stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
 data-net transition), with the same clock tree, SRAMs, pins and function.
 
@@ -57,8 +58,8 @@ from it by the same ECO. `make signoff SIGNOFF_FLAGS=--record` at commit d0a9a3e
 had been built at commit a7852ce from the same inputs, built both steppings' ECO, views and GDS in 37 minutes and
 ended in SIGNOFF PASS for `sardoal_cdp` (29 checks passed) and
 `sardoal_cdp_eco` (30 passed), and every own check passed (run 19). The later flow commits leave the first stepping's
-final DEF bit for bit the same (SHA-256 6948e2e5). `runs/signoff.csv` holds this record, and `signoff/pending` is
-empty. This is not a release. Release 1.3 (tag `v1.3`) and releases 1.2, 1.1 and 1.0 hold the layouts of runs 13, 13,
+final DEF bit for bit the same (SHA-256 6948e2e5). `runs/signoff.csv` holds this record, and `signoff/pending` holds
+only the derivative's floorplan row. This is not a release. Release 1.3 (tag `v1.3`) and releases 1.2, 1.1 and 1.0 hold the layouts of runs 13, 13,
 11 and 07, all of the RTL before the repair.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
@@ -86,7 +87,8 @@ Open items:
 - In flag mode, frames with many pairs can still be dropped inside the event envelope, as the specification states.
 - The kit's full deck, every table with the extra rules, finds 1,668 markers on the first stepping's GDS and none in
   the block's own drawing: 130 density markers (the block carries no fill, so the chip's fill must add it), 1,536
-  off-grid Metal1 pin shapes and two M2.c1 markers, all inside the kit's SRAMs (run 19). The production stepping's GDS gives the same markers.
+  off-grid Metal1 pin shapes and two M2.c1 markers, all inside the kit's SRAMs (run 19). The production stepping's
+  GDS gives the same markers.
 - The IR drop is static, fed at every TopMetal1 pin.
 
 ## Sixteen-lane derivative
