@@ -452,7 +452,7 @@ Resets
        is accepted while the APB domain is in reset
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and acts on APB requests only after
-it has seen the request low once. The APB side learns of it up to three ``pclk`` cycles later. An access that starts
+it has seen the request low once. The APB side learns of it up to four ``pclk`` cycles later. An access that starts
 at one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with ``pslverr`` and has no effect, and
 one that starts at the fourth can. A later access is served normally.
 The APB domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. An access that is in its
