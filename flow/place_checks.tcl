@@ -2,6 +2,13 @@
 
 source $::env(CDP_FLOW)/outline.tcl
 
+# Release the memory read flops that a level seated firm before detailed placement
+foreach inst [$::cdp_block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Legal rows and sites
 check_placement -verbose
 

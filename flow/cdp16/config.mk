@@ -77,6 +77,8 @@ export PLACE_DENSITY = 0.62
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.90
 export PRE_GLOBAL_PLACE_TCL = $(CDP_FLOW)/cdp16/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CDP_FLOW)/cdp16/post_global_place.tcl
+# Seat the memory read flops on free sites and hold them through detailed placement (flow/read_flops.tcl).
+export CDP_READ_SEATED = 1
 export POST_DETAIL_PLACE_TCL = $(CDP_FLOW)/place_checks.tcl
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance, so the repairs keep 15%
 # under each pin's limit: a record buffer's data output read 58 fF here and 65.1 fF of 64 there.
