@@ -482,16 +482,16 @@ The interface check on the views of run 19 passed at three corners with 60 ps of
      - Hold slack (ns), worst bit
      - Setup slack (ns), worst bit
    * - ``slow_1p08V_125C``
-     - +1.119, ``smp_word[212]``
-     - +1.649, ``smp_word[157]``
+     - +1.253, ``smp_word[254]``
+     - +1.585, ``smp_word[121]``
    * - ``typ_1p20V_25C``
-     - +0.748, ``smp_word[212]``
-     - +3.397, ``smp_word[233]``
+     - +0.801, ``smp_word[254]``
+     - +3.360, ``smp_word[40]``
    * - ``fast_1p32V_m40C``
-     - +0.496, ``smp_word[246]``
-     - +4.512, ``smp_word[233]``
+     - +0.503, ``smp_word[254]``
+     - +4.493, ``smp_word[40]``
 
-The registers clock 1.503 to 1.801 ns after the ``clk`` pin at slow (0.657 to 0.826 ns at fast), and the worst word
-bit has a setup time of 2.331 ns at the pin at slow. A word must then arrive within 4.80 ns of the clock edge, and the
-sampler's latest launch, 3.15 ns with its derate, leaves the 1.649 ns above. The TopMetal1 straps of the derivative
+The registers clock 1.416 to 1.792 ns after the ``clk`` pin at slow (0.622 to 0.762 ns at fast), and the worst word
+bit has a setup time of 2.395 ns at the pin at slow. A word must then arrive within 4.74 ns of the clock edge, and the
+sampler's latest launch, 3.15 ns with its derate, leaves the 1.585 ns above. The TopMetal1 straps of the derivative
 are set so that the notch's east edge lies midway between two of them; the abstract gives their places.

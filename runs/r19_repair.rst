@@ -239,9 +239,9 @@ Sixteen-lane derivative
 -----------------------
 
 The repaired RTL synthesizes to 69,007 cells at 16 lanes (64,734 logic cells, 13,582 flip-flops), 53.7% of the L
-core at the frozen side of 2,448 um. The layout uses the flow of commit 0aa0c54: the first route ends with one edge
-over the adjusted capacity, the flow's first incremental route with one, and its later routes, the hook's repairs and
-the port buffers with none, so global route ends with no edge over before detailed routing:
+core at the frozen side of 2,448 um. With the flow of commit 0aa0c54 the first route ends with one edge over the
+adjusted capacity, the flow's first incremental route with one, and its later routes, the hook's repairs and the port
+buffers with none, so global route ends with no edge over before detailed routing:
 
 .. code-block:: text
 
@@ -250,67 +250,99 @@ the port buffers with none, so global route ends with no edge over before detail
    global route: after the repairs, 0 gcell edges over
    global route: after the port buffers, 0 gcell edges over
 
-Its final DEF is the same bit for bit as that of the same layout built at commit d0a9a3e (SHA-256 9bfe6609).
-``make signoff16 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of commit 0aa0c54 ended after 40 min 26 s with exit
-2:
+``make signoff16 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of commit 0aa0c54 ended after 40 min 26 s with
+exit 2. Sign-off passed (29 passed, setup +0.289 ns from the full-form slot into slot 12, hold +0.057 ns), and so did
+the interface, hold-share, word-delay and scan checks, but the floorplan check failed:
+
+.. code-block:: text
+
+   check_floorplan: FAIL read flops within 100 um of their memory pins: u_cdp.g_buf[0].u_single_buf.read_q[0]$_DFF_P_ 114 um, u_cdp.g_buf[0].u_single_buf.read_q[1]$_DFF_P_ 121 um, u_cdp.g_buf[0].u_single_buf.read_q[2]$_DFF_P_ 147 um and 290 more
+
+About 30 read flops of each record buffer and 53 of coincidence bank 0 were over the limit, the worst 427 um. The
+placement hook had set every flop in front of its pin (read back from the database after the resize step), and
+detailed placement then moved them along their rows, though before that step the rows in front of record buffer 0
+were 9% to 39% full. Spreading the flops of each macro over three rows in turn, and bounding the legalizer's
+displacement at 60 um (which it warned it could not keep), each left 295 flops over the limit at placement. In the
+first, a comparison of every cell before and after detailed placement found 2,063 cells moved over 100 um: 922 tie
+cells and 542 buffers drawn to the rows beside the macros' halos, and 221 scan flops. Moving only the flops, without
+the buffers in front of them, also failed.
+
+The derivative now seats each read flop on the nearest free site in front of its pin, clear of fixed cells and of
+the flops already seated, in three rows in turn (a flop is 16.8 um wide, the dual-port macros' pin pitch), and holds
+it firm through detailed placement, whose hook then releases it (commit 093f813). The floorplan check passed at
+placement, the largest move in detailed placement fell from 376 um to 160 um, and the twelve-lane steppings, which do
+not seat their flops, give their final DEF bit for bit as before (6948e2e5).
+
+``make signoff16 THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of commit 093f813 ended after 30 min 33 s with
+exit 0, global route again ending with no edge over before detailed routing:
 
 .. code-block:: text
 
    SIGNOFF PASS sardoal_cdp16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_floorplan: 0 failed
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 18
-     - Run 19
+     - Run 19, commit 0aa0c54
+     - Run 19, commit 093f813
    * - Setup, slow corner
      - +0.838 ns
-     - +0.289 ns (``u_pair_queue.full_y[3]`` into slot 12)
+     - +0.289 ns
+     - +0.581 ns (merger front to output register)
    * - Hold, fast corner, 60 ps
      - +0.079 ns
      - +0.057 ns
+     - +0.066 ns
    * - Worst data-net transition
      - 0.683 ns
      - 0.675 ns
+     - 0.654 ns
    * - Static IR drop, VDD / VSS
      - 0.203% / 0.198%
      - 0.192% / 0.164%
+     - 0.205% / 0.188%
    * - Power on the workload
      - 74.9 mW
      - 75.9 mW
+     - 75.5 mW
    * - Cell area
      - 1,506,778 um2
      - 1,571,711 um2
+     - 1,556,670 um2
+   * - Hold cells
+     - 2.23%
+     - 2.36%
+     - 2.01% (2,506 cells)
+   * - Interface hold, slow / typical / fast
+     - +1.198 / +0.781 / +0.514 ns
+     - +1.119 / +0.748 / +0.496 ns
+     - +1.253 / +0.801 / +0.503 ns
+   * - Interface setup, slow / typical / fast
+     - +1.250 / +3.171 / +4.373 ns
+     - +1.649 / +3.397 / +4.512 ns
+     - +1.585 / +3.360 / +4.493 ns
+   * - Floorplan check
+     - passes
+     - fails, 293 read flops over 100 um
+     - passes
    * - Mutants, all / control
+     - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20 (survivor ``cdp_single_buf.sv:197``)
 
-The worst setup path now runs from the full-form slot's masks into the frame queue's slots, whose count went from 17
-to 20. Of the own checks, the interface check passed at three corners (hold +1.119 / +0.748 / +0.496 ns, setup
-+1.649 / +3.397 / +4.512 ns at slow, typical, fast), hold cells are 2.36% of cell area (2,755 cells), 1,070 delay cells
-sit on the 256 word bits, 4 to 5 a bit, worst 30.48 um from its register, scan shift passed through 7 chains of 1,925
-to 1,927 flip-flops and one of 83, and the views read back with LEF and Liberty agreeing on 475 pins. The floorplan
-check failed, which made the exit status 2:
-
-.. code-block:: text
-
-   check_floorplan: FAIL read flops within 100 um of their memory pins: u_cdp.g_buf[0].u_single_buf.read_q[0]$_DFF_P_ 114 um, u_cdp.g_buf[0].u_single_buf.read_q[1]$_DFF_P_ 121 um, u_cdp.g_buf[0].u_single_buf.read_q[2]$_DFF_P_ 147 um and 290 more
-
-About 30 read flops of each record buffer and 53 of coincidence bank 0 are over the limit, the worst 427 um. The
-placement hook had set every flop in front of its pin (read back from the database after the resize step), and
-detailed placement then moved them along their rows. Before that step the rows in front of record buffer 0 were 9% to
-39% full. Two placements were tried and checked: the flops of each macro spread over three rows in turn, and the
-legalizer's displacement bounded at 60 um, which it warned it could not keep. Both left 295 flops over the limit. In
-the first, a comparison of every cell before and after detailed placement found 2,063 cells moved over 100 um: 922
-tie cells and 542 buffers, drawn to the rows beside the macros' halos, and 221 scan flops. Neither change was kept,
-and the item stands in ``signoff/pending``. Sign-off's timing passes with the flops where they are.
+The other own checks passed: 1,029 delay cells on the 256 word bits, 4 to 5 a bit, worst 32.40 um from its register,
+scan shift through 7 chains of 1,925 to 1,927 flip-flops and one of 83, and the views read back with LEF and Liberty
+agreeing on 475 pins. The derivative's rows of ``runs/signoff.csv`` come from this run.
 
 Not checked
 -----------
 
 The kit's full DRC deck was run on the first stepping's GDS (1,668 markers, none in the block's own drawing: 130
 density, 1,536 off-grid Metal1 pins inside the kit's single-port SRAMs, 1,024 in the 256x64 macros and 512 listed
-under the top cell, all inside the 256x16 outlines, and 2 M2.c1 inside RM_IHPSG13_2P_ROWDEC6). The production stepping's GDS gives the same 1,668 markers in the same cells. The deck was not run on the derivative's new GDS. The IR drop
-is static. Flag-mode bursts with many pairs can still drop frames inside the envelope. No simulation shows the reset
+under the top cell, all inside the 256x16 outlines, and 2 M2.c1 inside RM_IHPSG13_2P_ROWDEC6). The production
+stepping's GDS gives the same 1,668 markers in the same cells. The deck was not run on the derivative's new GDS. What
+inside detailed placement moved the read flops was not traced further. The IR drop is static. Flag-mode bursts with many pairs can still drop frames inside the envelope. No simulation shows the reset
 races of R22, which need skew between paths; the APB unit bench forces their outcomes instead.

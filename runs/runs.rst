@@ -186,10 +186,19 @@ Runs
      - 1,902,878 (1,082,663 cells, 820,215 macros)
    * - `r19 <r19_repair.rst>`_
      - 0aa0c54 (sixteen-lane derivative)
-     - the same repairs laid out at 16 lanes; SIGNOFF PASS with ``--record`` from a clean clone, the project's floorplan check fails (293 read flops over 100 um from their pins)
+     - the same repairs laid out at 16 lanes; SIGNOFF PASS from a clean clone, the project's floorplan check fails (293 read flops over 100 um from their pins)
      - +0.289
      - 0
      - +0.057 (60 ps); words +0.496 fast at the interface
      - none before detailed routing
      - 0
      - 2,584,459 (1,571,711 cells, 1,012,748 macros)
+   * - `r19 <r19_repair.rst>`_
+     - 093f813 (sixteen-lane derivative)
+     - read flops seated firm in front of their pins; SIGNOFF PASS with ``--record`` from a clean clone, every own check passing
+     - +0.581
+     - 0
+     - +0.066 (60 ps); words +0.503 fast at the interface
+     - none before detailed routing
+     - 0
+     - 2,569,418 (1,556,670 cells, 1,012,748 macros)

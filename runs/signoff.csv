@@ -22,19 +22,19 @@ sardoal_cdp16,bench_cycles,19197
 sardoal_cdp16,bench_dropped,0
 sardoal_cdp16,bench_single_rate,1
 sardoal_cdp16,bench_trigger_latency,6
-sardoal_cdp16,cell_area_um2,1.57171e+06
+sardoal_cdp16,cell_area_um2,1.55667e+06
 sardoal_cdp16,core_area_um2,5.88261e+06
 sardoal_cdp16,die_area_um2,5.9927e+06
 sardoal_cdp16,excepted_endpoints,27014
 sardoal_cdp16,exceptions,14
-sardoal_cdp16,hold_slack_ns,0.056557
+sardoal_cdp16,hold_slack_ns,0.066251
 sardoal_cdp16,max_delays_ns,7.35
 sardoal_cdp16,period_ns,7.35
-sardoal_cdp16,power_mw,75.9092
-sardoal_cdp16,setup_slack_ns,0.288995
+sardoal_cdp16,power_mw,75.4929
+sardoal_cdp16,setup_slack_ns,0.580711
 sardoal_cdp16,synth_cells,69007
 sardoal_cdp16,timed_endpoints,99778
-sardoal_cdp16,wire_length_um,6.21876e+06
+sardoal_cdp16,wire_length_um,6.19736e+06
 sardoal_cdp_eco,bench_coinc_rate,1
 sardoal_cdp_eco,bench_cycles,18631
 sardoal_cdp_eco,bench_dropped,0

@@ -5,8 +5,7 @@ beside the block hands over one 16-sample word per lane and cycle. The block fin
 word, aligns the 12 lanes, tests all 66 lane pairs for coincidence within a programmable window, validates the pairs,
 drives a trigger vector, and streams single records and coincidence records out through ten SRAMs. It is one flat
 level, `sardoal_cdp`, of about 47,700 cells, shaped as an L around the sampler. A sixteen-lane derivative,
-`sardoal_cdp16`, is laid out at its frozen outline and passes the sign-off command, with the project's floorplan check
-still open (run 19); it is not released.
+`sardoal_cdp16`, is laid out and signed off at its frozen outline (run 19), not yet released.
 
 The block comes in two steppings. The first stepping is laid out from the RTL. The production
 stepping is made from it by a timing ECO for the chip clock owner's revised budget (60 ps hold uncertainty, 0.75 ns
@@ -58,8 +57,8 @@ from it by the same ECO. `make signoff SIGNOFF_FLAGS=--record` at commit d0a9a3e
 had been built at commit a7852ce from the same inputs, built both steppings' ECO, views and GDS in 37 minutes and
 ended in SIGNOFF PASS for `sardoal_cdp` (29 checks passed) and
 `sardoal_cdp_eco` (30 passed), and every own check passed (run 19). The later flow commits leave the first stepping's
-final DEF bit for bit the same (SHA-256 6948e2e5). `runs/signoff.csv` holds this record, and `signoff/pending` holds
-only the derivative's floorplan row. This is not a release. Release 1.3 (tag `v1.3`) and releases 1.2, 1.1 and 1.0 hold the layouts of runs 13, 13,
+final DEF bit for bit the same (SHA-256 6948e2e5). `runs/signoff.csv` holds this record, and `signoff/pending` is
+empty. This is not a release. Release 1.3 (tag `v1.3`) and releases 1.2, 1.1 and 1.0 hold the layouts of runs 13, 13,
 11 and 07, all of the RTL before the repair.
 
 RTL freeze is declared at commit 14b0dcb, and the outline is locked by the specification's limits at a side of
@@ -103,7 +102,7 @@ to it in `build/cdp16/`, and `make signoff16` runs all of them with its sign-off
 
 Its first full pass is run 16, run 18 closed its layout, and run 19 lays it out again with the repaired RTL. The
 outline is frozen at a side of 2,448 um, die area 5,992,704 um2, with the RTL and constraints of commit d0a9a3e and
-the layout scripts of commit 0aa0c54. At that side the repaired RTL starts at 53.7% utilization over the L core (52.5%
+the layout scripts of commit 093f813. At that side the repaired RTL starts at 53.7% utilization over the L core (52.5%
 before the repair, from `flow/size_outline.py` at 53% rounded up to the router's grid). The outline is not yet in the
 derivative's locked limits.
 
@@ -111,22 +110,19 @@ Run 17 put the coincidence stack's west side on the router's grid, kept the repa
 kept the memory clock pins off the `clk` port's net and set the TopMetal1 straps clear of the notch's east edge, all at
 the derivative's level alone. Run 18 kept the memory clock pins off the clock tree's root net as well. Run 19 routes the
 `clk` port's net without the tree's root rule at both lane counts, and global route ends with no gcell edge over
-before detailed routing. `make signoff16 SIGNOFF_FLAGS=--record` from a clean checkout of commit 0aa0c54 rebuilt the
-layout, views and own checks and ended in SIGNOFF PASS for `sardoal_cdp16` in every mode (29 passed): setup +0.289 ns,
-hold +0.057 ns at 60 ps, worst data-net transition 0.675 ns, static IR drop 0.192% / 0.164%, 75.9 mW, mutants 30 of 30
-and 19 of 20. The interface check against `sige_sampler16` passed at three corners (hold +1.119 / +0.748 / +0.496 ns,
-setup +1.649 / +3.397 / +4.512 ns at slow, typical, fast), and so did the hold-share, word-delay and scan checks. The
-project's floorplan check failed, so the make target ended with exit 2 and the derivative is not signed off: 293
-memory read flops lie more than 100 um from their pins, up to 427 um (`signoff/pending`, run 19). The derivative's rows
-of `runs/signoff.csv` come from that run. This is not a release.
+before detailed routing. It also seats the memory read flops on free sites in front of their pins and holds them firm
+through detailed placement, which had moved 293 of them up to 427 um along their rows. `make signoff16
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 093f813 rebuilt the layout, views and own checks and ended in
+SIGNOFF PASS for `sardoal_cdp16` in every mode (29 passed): setup +0.581 ns, hold +0.066 ns at 60 ps, worst data-net
+transition 0.654 ns, static IR drop 0.205% / 0.188%, 75.5 mW, mutants 30 of 30 and 19 of 20. The interface check against `sige_sampler16` passed at three corners (hold +1.253 / +0.801 /
++0.503 ns, setup +1.585 / +3.360 / +4.493 ns at slow, typical, fast), and so did every own check. The derivative's
+rows of `runs/signoff.csv` come from that run. This is not a release.
 
-Open: the floorplan check's read flops, which detailed placement moved along their rows after the placement hook had
-set them in front of their pins, while it drew tie cells and input buffers of the macros to the macros' pin rows
-(run 19; bounding its displacement did not hold them); the surviving mutant `cdp_single_buf.sv:197`, which no input
-reaches after reset; the worst setup path, +0.289 ns, now runs from the full-form slot into the
-frame queue's slots, whose count went from 17 to 20; the kit's full DRC deck was last run on run 18's GDS (1,716
-markers, none in the block's own drawing: 178 density markers for the chip's fill, 1,536 off-grid pins and 2 M2.c1
-markers inside the kit's SRAMs) and not on this layout's.
+Open: the surviving mutant `cdp_single_buf.sv:197`, which no input reaches after reset; the cause inside detailed
+placement of the read flops' moves was not traced, and the twelve-lane steppings, whose floorplan check passes, still
+place them without seating; the kit's full DRC deck was last run on run 18's GDS (1,716 markers, none in the block's
+own drawing: 178 density markers for the chip's fill, 1,536 off-grid pins and 2 M2.c1 markers inside the kit's SRAMs)
+and not on this layout's.
 
 The derivative's RTL is the twelve-lane block's at `LANES` = 16. Its frame queue has 20 slots, from the bound in the
 specification (design review R20). The twelve-lane synthesized netlist stays identical to the one that run 19's layout
