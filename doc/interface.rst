@@ -423,11 +423,47 @@ APB access
 
 ``sardoal_cdp`` is an APB slave with wait states. An access starts when ``psel`` is high. The slave captures
 ``paddr``, ``pwrite`` and ``pwdata`` at that edge and holds them, then raises ``pready`` with ``penable`` high once the
-core has served the access. At 50 MHz a register access takes at most 7 ``pclk`` cycles from its setup phase to the
-cycle with ``pready``, or 9 when it starts as the core leaves reset. A bin access takes at most 9 cycles, and up to 11
-while the histogram bins reference pairs, because an update that comes first takes the read slot that the access waits
-for. These are the longest accesses in the testbench's runs at ``pclk`` 20 ns. The address and data must stay stable
-from the setup phase to the end of the access, as APB requires.
+core has served the access. With ``pclk`` at 50 MHz and ``clk`` at 136 MHz, counted from the setup phase to the cycle
+with ``pready``, a register access takes at most 8 ``pclk`` cycles and a bin access at most 10, or 12 while the
+histogram bins reference pairs. These bounds follow from the stages of the crossing and hold for every phase of ``pclk``
+against ``clk``, also where a synchronizer's first stage takes a change one edge late:
+
+- The request to the core rises at the edge that ends the setup phase, or later, once the acknowledge of the previous
+  access reads low. It passes two ``clk`` synchronizer stages, and the core acknowledges a register access at the next
+  ``clk`` edge, at most 3 ``clk`` cycles after the request rose. The acknowledge passes two ``pclk`` synchronizer
+  stages, and ``pready`` rises at the next ``pclk`` edge.
+- A bin access then spends at most 6 ``clk`` cycles more in the core, for the handoff to the histogram, its read slot,
+  the read and the answer, and 2 more for each read slot that a histogram update takes first. Updates take at most three
+  slots from one access while accepted reference pairs come every word or every second word, two while they come every
+  third word, and one while they come less often.
+- The request drops as ``pready`` rises, and the core drops the acknowledge at most 3 ``clk`` cycles later. The APB side
+  reads it low two ``pclk`` edges after that and can raise the next request at the third. An access whose setup phase is
+  the cycle right after the previous access's ``pready`` cycle therefore waits up to 2 cycles more, up to 1 after one
+  idle cycle, and none after two.
+- An access that is open while the APB domain is in reset is served only after the reset ends (`Resets`_), and the first
+  request after that waits up to 1 cycle more, since the acknowledge's synchronizer leaves reset high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Access, ``pclk`` 20 ns, ``clk`` 7.35 ns
+     - Request rises at the end of the setup phase
+     - Setup phase right after the previous ``pready`` cycle
+   * - Register, or an address outside the map
+     - 6
+     - 8
+   * - Bin, no read slot taken by updates
+     - 8
+     - 10
+   * - Bin, one or two read slots taken by updates
+     - 9
+     - 11
+   * - Bin, three read slots taken by updates
+     - 10
+     - 12
+
+The address and data must stay stable from the setup phase to the end of the access, as APB requires.
 
 Resets
 ------
@@ -443,18 +479,20 @@ Resets
    * - ``rst_n`` alone
      - The core domain resets: configuration, counters, buffers, queued records and the trigger. Records held in the
        block are lost. Valid outputs and ``trig_vec`` are low from the assertion on. The APB side keeps running. An
-       access that is waiting for the core when the reset asserts ends with ``pslverr``, and a write in it may or may
-       not have taken effect before the reset cleared it. An access while the core is in reset ends with ``pslverr``
-       after at most four ``pclk`` cycles and has no effect
+       access that is still open when the reset asserts ends normally, with the data from before the reset, if
+       ``pready`` rises at the first rising edge of ``pclk`` after the assertion, and otherwise ends with ``pslverr``. A
+       write in an access that ends with ``pslverr`` may or may not have taken effect before the reset cleared it. An
+       access while the core is in reset ends with ``pslverr`` after at most four ``pclk`` cycles and has no effect
    * - ``presetn`` alone
      - The APB domain resets: ``pready`` and ``pslverr`` are low while it is in reset. The core keeps running with its
        configuration. A write that had reached the core before the reset takes effect, without a response. No access
        is accepted while the APB domain is in reset
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and acts on APB requests only after
-it has seen the request low once. The APB side learns of it up to four ``pclk`` cycles later. An access that starts
-at one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with ``pslverr`` and has no effect, and
-one that starts at the fourth can. A later access is served normally.
+it has seen the request low once. The APB side learns of it up to four ``pclk`` cycles later. While ``presetn`` is
+high, an access that starts at one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with
+``pslverr`` and has no effect, and one that starts at the fourth can. When ``presetn`` is low as ``rst_n`` rises, an
+access that starts at one of the first four can. A later access is served normally.
 The APB domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. An access that is in its
 setup or access phase then is served normally, and ``pready`` stays low until it is.
 

@@ -421,11 +421,11 @@ The RTL is frozen at commit 14b0dcb, with the outline derived from it in `Floorp
 ``die_area_um2`` = 4,460,544. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing
 test, and the commit that makes it names that reason.
 
-The frozen RTL (commit 14b0dcb) synthesizes to 45,771 cells, 43,446 without buffers and ties, with 9,249 flip-flops,
-under the specification's ceiling of 62,000 cells. The frame queue that absorbs the envelope's frame bursts (design
-review R14) takes about 13,000 of them. The repaired RTL of run 19 synthesizes to 47,686 cells, 45,045 without
-buffers and ties, with 9,637 flip-flops. The two slots that design review R20 adds to the queue account for about
-1,900 of the increase.
+The frozen RTL (commit 14b0dcb) synthesizes to 45,761 cells besides the ten SRAM macros, 43,436 without buffers and
+ties, with 9,249 flip-flops, under the specification's ceiling of 62,000 cells. The frame queue that absorbs the
+envelope's frame bursts (design review R14) takes about 13,000 of them. The repaired RTL of run 19 synthesizes to 47,676
+cells besides the macros, 45,035 without buffers and ties, with 9,637 flip-flops. The two slots that design review R20
+adds to the queue account for about 1,900 of the increase.
 
 Testbench at 16 lanes
 ~~~~~~~~~~~~~~~~~~~~~

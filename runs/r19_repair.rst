@@ -99,9 +99,9 @@ the reset does not clear, so the unit bench is the failing test here.
 Layout of the first stepping
 ----------------------------
 
-Synthesis of the repaired RTL gives 47,686 cells (45,045 without buffers and ties, 9,637 flip-flops), 1,915 more
-than the frozen RTL, nearly all in the queue's two new slots. At the locked side of 2,112 um that is 54.1% of the L
-core before the tree and repair, where 53% would have called for 2,134 um.
+Synthesis of the repaired RTL gives 47,676 cells besides the ten SRAM macros (45,035 without buffers and ties, 9,637
+flip-flops), 1,915 more than the frozen RTL, nearly all in the queue's two new slots. At the locked side of 2,112 um
+that is 54.1% of the L core before the tree and repair, where 53% would have called for 2,134 um.
 
 The first layout (commit 1283c4c) ended global route one track over the adjusted capacity in one gcell, at the notch's
 inner corner, from the first route through every repair:
@@ -229,11 +229,19 @@ The views read back with LEF and Liberty agreeing on 407 signal pins.
 APB access lengths
 ------------------
 
-The interface document now states the longest accesses. They were read from a copy of the bench, outside the
-repository, that printed the longest access of each kind, run at ``pclk`` 20 ns over every twelve-lane test with seed
-1 and over ``hist_access``, ``registers``, ``resets``, ``random`` and ``histogram`` with seeds 2 to 13: register
-accesses took at most 7 ``pclk`` cycles from the setup phase to ``pready``, 9 in ``resets`` where an access meets the
-core leaving reset, and bin accesses at most 9, 11 while pairs came every second word.
+The longest accesses in the bench's runs were read from a copy of the bench, outside the repository, that printed the
+longest access of each kind, run at ``pclk`` 20 ns over every twelve-lane test with seed 1 and over ``hist_access``,
+``registers``, ``resets``, ``random`` and ``histogram`` with seeds 2 to 13: register accesses took at most 7 ``pclk``
+cycles from the setup phase to ``pready``, 9 in ``resets`` for an access open while the APB domain was in reset, and bin
+accesses at most 9, 11 while pairs came every second word. The bench's master leaves one idle cycle between accesses, so
+these are not the longest accesses. The interface document gives bounds that follow from the crossing's stages instead
+(Sardoal-CDP interface, APB access): 8, 10 and 12 cycles for an access that starts right after the previous one. A
+further copy of the bench, also outside the repository, whose master starts the next access in the cycle after
+``pready``, reached them at ``pclk`` 20 ns: 8 for registers and 10 for bins over every twelve-lane test with seeds 1 to
+6, and 12 for bins in ``hist_access`` with its ``pclk`` held at 20 ns, with pairs every second word (seeds 1 to 16) and,
+with the last case's step set to one word, every word (seeds 1 to 14); 11 at most with pairs every third or fourth word.
+Its ``hist_access`` runs fail the bench's own limit of 11 cycles, which holds for the bench's master with its idle
+cycle.
 
 Sixteen-lane derivative
 -----------------------

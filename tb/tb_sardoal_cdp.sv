@@ -2936,8 +2936,9 @@ module tb_sardoal_cdp;
   endtask
 
   // Histogram pairs beside APB bin accesses
-  // A bin access waits at most for two read slots that updates take, so it ends within 11 pclk cycles at 20 ns
-  // (interface, APB access).
+  // Updates take at most three read slots from a bin access (interface, APB access). With the idle cycle that this
+  // bench's master leaves between accesses, the access then ends within 11 pclk cycles at every pclk period from 20 ns
+  // to the 34 ns that hist_access can draw.
   localparam int HIST_ACCESS_CYCLES = 11;
 
   // Reference pairs of lane ref_lane and lane other every step words, bin 19 of other, while APB reads and writes of
