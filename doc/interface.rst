@@ -441,7 +441,8 @@ against ``clk``, also where a synchronizer's first stage takes a change one edge
   the cycle right after the previous access's ``pready`` cycle therefore waits up to 2 cycles more, up to 1 after one
   idle cycle, and none after two.
 - An access that is open while the APB domain is in reset is served only after the reset ends (`Resets`_), and the first
-  request after that waits up to 1 cycle more, since the acknowledge's synchronizer leaves reset high.
+  request after that waits up to 2 cycles more, since no access is taken in the first cycle after the reset and the
+  acknowledge's synchronizer leaves reset high.
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +490,10 @@ Resets
        is accepted while the APB domain is in reset
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and acts on APB requests only after
-it has seen the request low once. The APB side learns of it up to four ``pclk`` cycles later. While ``presetn`` is
-high, an access that starts at one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with
-``pslverr`` and has no effect, and one that starts at the fourth can. When ``presetn`` is low as ``rst_n`` rises, an
-access that starts at one of the first four can. A later access is served normally.
+it has seen the request low once. The APB side learns of it up to four ``pclk`` cycles later. An access that starts at
+one of the first three rising edges of ``pclk`` after ``rst_n`` rises ends with ``pslverr`` and has no effect if the APB
+domain has been out of reset since before ``rst_n`` rose, and can otherwise. One that starts at the fourth can. A later
+access is served normally.
 The APB domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. An access that is in its
 setup or access phase then is served normally, and ``pready`` stays low until it is.
 
